@@ -1,0 +1,22 @@
+// ---------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv : behavioural clock gate for unit benches
+// ---------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
