@@ -1,0 +1,189 @@
+========================
+dtmb_fec design review
+========================
+
+The specification was reviewed before the RTL from the requirements and the
+specification alone. Each finding is a failing case worked through the design,
+with its severity, the fix now in the specification and the test or run that
+covers it. Rows R1 to R12 come from that review and rows S1 to S5 from a
+second reading of the specification. The table names the covering runs and
+reports no results.
+
+Severity is high where the block would send wrong data or miss a limit, medium
+where the fault needs a special case or a later flow step, and low where a
+statement was wrong without harm to the output. The testbench runs are named
+by their +test argument.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sweep B of one pass interleaved with sweep A of the next needs four
+       compressed messages per lane, and with one column order per layer
+       every read of the next pass waits for the write of the same column.
+       That costs 8 to 10 cycles per circulant, about 79,000 cycles per
+       codeword at 43 lanes.
+     - high
+     - Each pass runs sweep A, then sweep B. The next pass's sweep A issues
+       after sweep B's last read and fills the free port slots. A lane holds
+       one row's messages and a staged old message. The cycle budget is
+       42,600, 29,700 and 16,800 cycles at 43, 64 and 127 lanes.
+     - +test=workload (cycles per codeword at the cap, at the chosen LANES)
+   * - R2
+     - The scoreboard held only writes already issued, so the first pass of
+       layer L+1 could read a column before layer L's sweep B had read it and
+       decode from stale posteriors without any sign.
+     - high
+     - Every column of a pass is pending from the pass's issue to its write.
+       Only sweep-A reads of later passes of the same layer may pass. The
+       generator orders the circulants to suit.
+     - model's schedule check for all three rates, +test=rates against the
+       model's outputs and iteration counts
+   * - R3
+     - Per-lane slices of 8 or 11 bits overflow the check memory at 43
+       lanes, where rate 0.4 needs 270 to 315 of its 256 words.
+     - medium
+     - Dense plane-major records of ceil(LANES (14 + d) / 512) words with
+       fixed plane offsets, at most 210 words at any rate and lane count.
+     - model's check-memory word count, +test=rates
+   * - R4
+     - 4QAM-NR carries half a codeword per frame. Taken as one codeword per
+       frame, it misses the scrambler reset after BCH codeword 4, and bytes
+       376 to 751 of every rate-0.8 packet are wrong.
+     - high
+     - A 4QAM-NR codeword spans two frames, with the reset at BCH codeword
+       nb/2, like the third codeword of a 32QAM pair.
+     - +test=frames (4QAM-NR and 32QAM pairs, 16QAM)
+   * - R5
+     - A frame-start flag on ts_tuser cannot mark a frame that starts inside
+       a packet, such as byte 376 of a 752-byte 4QAM-NR packet.
+     - low
+     - ts_tuser marks beats that hold bytes of a failed BCH codeword, and no
+       frame-start flag is sent.
+     - +test=bch
+   * - R6
+     - After a core reset at beat 30 of a codeword the demapper still offers
+       beat 30, the ingest takes it as beat 0, and every later codeword is
+       shifted and fails.
+     - high
+     - The ingest hunts for llr_frame_start after a reset or a lost count,
+       restarts at a frame start inside a codeword, drops a codeword whose
+       channel changes, and counts each event.
+     - +test=core_reset, +test=dropped_beat
+   * - R7
+     - Synchronously reset flip-flops behind an idle clock gate get no edge
+       during reset, so ts_tvalid and the packet state stay unknown after
+       reset.
+     - high
+     - Every clock gate is enabled while its domain's synchronized reset is
+       asserted.
+     - four-state reset simulation
+   * - R8
+     - A core reset drops ts_tvalid in mid-packet without ts_tlast, and a
+       mux port that keeps its grant joins the next packet to the cut one.
+     - medium
+     - rst_core_n is the stream interface's reset, and the integration notes
+       require the mux port to be reset with it.
+     - +test=stream_reset (core reset with ts_tready low), interface
+       document section 9
+   * - R9
+     - A synchronous clear of the pass-through behind a reset synchronizer
+       drops the address and strobes of the demapper's first two writes after
+       a fabric reset.
+     - medium
+     - The pass-through has no reset, and clk_fab runs during the chip's
+       reset.
+     - pass_out checked from the second clk_fab edge after power-up and in
+       every cycle of every testbench run, sign-off timing of the
+       pass-through budgets
+   * - R10
+     - Many xp33 functions (AOI33, AOI222, A2O1A1I and others) have no other
+       size, so an ECO that only swaps sizes stops or leaves banned cells.
+     - medium
+     - The ECO maps each banned cell to an allowed size or, from a table, to
+       an allowed decomposition, and its netlist is proved equal to the
+       frozen one.
+     - banned-cell check on the ECO netlist and GDS, equivalence, ECO
+       sign-off
+   * - R11
+     - reg_rdata launched on clk_core against a clk_reg output delay has
+       about 1 ps between edges (11 x 909 ps = 9,999 ps), and declaring the
+       clocks asynchronous leaves 73 ports unconstrained.
+     - medium
+     - Every register-port input and output has a clk_reg port register, and
+       only the handshake crosses between clocks.
+     - sign-off timing in func mode, +test=registers, +test=reg_reset
+   * - R12
+     - The macros' pins were taken to lie on a short edge, but they lie on
+       the long west edge, which sets the column sizes and the corridor's
+       room.
+     - low
+     - Orientations (MY for PM and HD, R0 for CM) and column sizes are
+       stated.
+     - floorplan check (macro orientation, pin sides)
+   * - S1
+     - After a reset or a dropped codeword the ingest stops hunting at any
+       channel's frame start. Another channel's next codeword (the second
+       rate-0.8 codeword of a 16QAM frame) is then accepted with its tracker
+       reset, so it is descrambled from index 0 instead of 8, and its 752
+       bytes leave wrong with ts_tuser low.
+     - high
+     - Each channel has a position-valid flag, cleared on reset, on a lost
+       count and when that channel's codeword is dropped, and set only by
+       that channel's frame start. While it is clear, the channel's
+       codewords are discarded whole.
+     - +test=channels (a channel whose position is unknown after
+       realignment), +test=core_reset, +test=dropped_beat
+   * - S2
+     - The reset synchronizer's output falls at any phase, so reset assertion
+       reaches synchronous logic and clock gates unsynchronized. Some
+       flip-flops reset a cycle apart, some go metastable, and clock-gate
+       enables change asynchronously.
+     - high
+     - Two ordinary flip-flops follow each asynchronous-reset synchronizer,
+       everything is driven from the second, and the scan_mode bypass comes
+       after them.
+     - four-state reset simulation, +test=core_reset, +test=reg_reset
+   * - S3
+     - A random 10-bit syndrome points inside the 762 positions 74 % of the
+       time, so about three quarters of the uncorrectable BCH codewords are
+       reported as corrected and sent with ts_tuser low.
+     - high
+     - The decoder counts the unsatisfied LDPC checks of the last iteration.
+       Above (K/6) times the largest information-column weight, which is
+       what one error per BCH codeword can cause, every BCH codeword with a
+       nonzero syndrome is failed.
+     - +test=bch (codewords failed by the log rule and by the unsat rule)
+   * - S4
+     - The ECO's setup margin and free area were to be derived from the
+       banned-cell count at the first sign-off, after the design that must
+       hold them is frozen.
+     - medium
+     - The banned cells are counted on the first placed netlist, which is
+       timed with the increased wire capacitance before RTL freeze. The
+       margin and free area are set from that, and every later run is held
+       to them.
+     - banned-cell check and timing with the updated RC on the first placed
+       netlist, sign-off timing of every later run
+   * - S5
+     - A core reset during a register read returns false data as a completed
+       access. The acknowledge already in the synchronizer completes with
+       cleared read data, and a short reset can perform the request again.
+     - medium
+     - The core side of the register crossing (request synchronizer,
+       acknowledge and read-data registers) is reset by the register-port
+       reset synchronized into clk_core, and no access starts while the core
+       is in reset.
+     - +test=core_reset and +test=reg_reset (access across each reset and in
+       the first cycle after it), +test=registers
+
+Two further runs cover the behaviour around these fixes. +test=backpressure
+holds ts_tready low over 12 rate-0.8 codewords, so the hard-decision buffer
+fills and llr_ready stays low at beat 0. Equivalence proves each netlist of
+the flow equal to the RTL.

@@ -1,0 +1,797 @@
+========================
+dtmb_fec specification
+========================
+
+dtmb_fec is the forward-error-correction back end of one group of four DTMB
+channels in a 32-channel headend receiver. It takes channel LLRs one block
+column per beat, decodes the 7,488-bit LDPC codes of rates 0.4, 0.6 and 0.8
+with a layered offset min-sum decoder, checks and corrects every BCH(762,752)
+codeword, removes the energy-dispersal scrambling and sends the
+transport-stream bytes on a 128-bit AXI4-Stream. The 288-bit DRAM write bus of
+the neighbouring demapper cluster passes through the block from the south edge
+to the north edge. The chip carries eight instances.
+
+The block is one flat level on ASAP7 at 1.1 GHz, with about 50,000 instances
+and ten single-port SRAM macros. A partition boundary would cut the 889-bit
+posterior bus between the macros, the rotator and the lanes, so the block is
+not split. Ports, registers and the behaviour seen at them are given in the
+dtmb_fec interface document, and this specification does not repeat them.
+
+
+1. Design
+=========
+
+Table 1 lists the units in the order of the data flow.
+
+.. list-table:: Table 1. Units
+   :header-rows: 1
+   :widths: 20 24 14 42
+
+   * - Unit
+     - Module
+     - Clock
+     - Content
+   * - Ingest
+     - llr_ingest
+     - clk_core
+     - 635-bit input register, beat counter, hunting, write to the posterior
+       memory
+   * - Channel context
+     - channel_context
+     - clk_core
+     - position-valid flag, constellation and group index per channel,
+       codeword descriptor
+   * - Posterior memory
+     - posterior_mem
+     - clk_core
+     - PM0 to PM3, read and write registers beside the pins, write-data
+       select
+   * - Rotator
+     - cyclic_rotator
+     - clk_core
+     - 889-bit 127-way rotator, seven mux levels in two register stages
+   * - Lane array
+     - lane_array, check_lane
+     - clk_core
+     - LANES offset min-sum check-node lanes
+   * - Check memory
+     - check_mem
+     - clk_core
+     - CM0 to CM3, one packed record per layer pass
+   * - Layer scheduler
+     - layer_scheduler
+     - clk_core
+     - schedule ROM per rate, pending-column scoreboard, iteration and stop
+       control
+   * - BCH unit
+     - bch_syndrome, bch_log
+     - clk_core
+     - natural-order rotator, partial syndromes, accumulators, discrete-log
+       table
+   * - Hard-decision buffer
+     - hd_buffer
+     - clk_core
+     - HD0 and HD1, ring of codeword slots and their descriptors
+   * - Output stage
+     - ts_output
+     - clk_core
+     - correction, descrambler, byte packer, AXI4-Stream master
+   * - Register port
+     - reg_port, reg_file
+     - clk_reg, clk_core
+     - port registers and handshake in clk_reg, registers and counters in
+       clk_core
+   * - Pass-through
+     - pass_pipe
+     - clk_fab
+     - two 288-bit register stages without reset
+
+The decoder (module ldpc_decoder) holds the posterior memory, the rotator, the
+lane array, the check memory and the layer scheduler. A codeword is loaded
+column by column while the decoder is idle, decoded, and its final hard
+decisions wait in a slot of the hard-decision buffer until the output stage
+sends them. The ingest accepts a codeword only when the decoder is free, so
+each codeword arrives as 59 consecutive beats of one channel and the
+demapper's DRAM holds the others.
+
+
+2. Codes
+========
+
+2.1 LDPC codes
+--------------
+
+The three codes share 59 block columns of 127 bits (7,493 bits). The first
+five positions of the first parity column are punctured, which leaves the
+7,488 transmitted bits. Table 2 gives the dimensions.
+
+.. table:: Table 2. LDPC codes
+
+   ===== ======== ===================== ============= =============== ================
+   Rate  llr_rate Information columns K Layers L      Parity columns  BCH codewords nb
+   ===== ======== ===================== ============= =============== ================
+   0.4   0        24                    35            35              4
+   0.6   1        36                    23            23              6
+   0.8   2        48                    11            11              8
+   ===== ======== ===================== ============= =============== ================
+
+Each code is a base matrix of 127 x 127 circulants. A circulant with shift s at
+(layer, column) makes row r of the layer check position (r + s) mod 127 of the
+column. No two circulants of one layer share a column.
+
+The parity-check matrices are the project's own construction with the
+standard's dimensions, because the standard's matrices are not available. Each
+rate has at most 300 nonzero circulants and at most 32 per block row. The
+parity part is a dual-diagonal staircase on the parity columns, with the first
+parity column of weight 3, so the model can encode. The generator writes the
+matrices into the schedule ROM, and the RTL sees them only there. The
+standard's matrices replace them through that ROM alone, without a change of
+structure.
+
+2.2 BCH code
+------------
+
+The BCH(762,752) code is shortened from the primitive BCH(1023,1013) code with
+generator g(x) = x^10 + x^3 + 1. GF(2^10) is built on the same polynomial, and
+alpha is a root of it. BCH codeword b (b = 0 to nb-1) of an LDPC codeword is
+information columns 6b to 6b+5, that is 762 bits c_0 to c_761 with c_j =
+codeword bit 762b + j. Bits c_0 to c_751 are data and c_752 to c_761 parity.
+The code is systematic, and c_j is the coefficient of x^(761-j), so the data
+come first, highest degree first. The syndrome is S = sum over j of c_j
+alpha^(761-j).
+
+Column k (0 to 5) of a BCH codeword contributes the partial syndrome sum over
+i of bit_i alpha^(126-i), for positions i = 0 to 126, multiplied by
+alpha^(635-127k). The accumulators add these products, so the order in which
+the columns arrive does not matter. This is the parallel syndrome calculation
+of Code Implementation, section Syndrome Calculation.
+
+2.3 Descrambler and frame indices
+---------------------------------
+
+The descrambler is the PRBS 1 + x^14 + x^15. Its register r1 to r15 is loaded
+with 1, 0, 0, 1, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0 (r1 first) at every signal
+frame start. Each step forms p = r14 XOR r15, outputs p, shifts r15 <- r14 to
+r2 <- r1 and loads r1 <- p. A data bit leaves as c_j XOR p, for the 752 data
+bits of each BCH codeword in order. Parity bits do not step the PRBS. The PRBS
+runs on across the BCH codewords of one frame.
+
+Every frame start falls on a BCH codeword boundary. The scrambler index x of a
+BCH codeword (0 to 23) counts the BCH codewords since its frame start, and the
+state at index x is the state after 752x steps. The output stage takes it
+from a table of 24 constant 15-bit states.
+
+A frame group holds G codewords (interface document, section 2.1), and the
+channel context gives each codeword its index k in the group. Table 3 gives,
+for each codeword, the scrambler index of its BCH codeword 0 and the BCH
+codeword at which a new frame starts inside it.
+
+.. table:: Table 3. Frame layout
+
+   ========= ==== =========== =================== ==========================
+   Constel.  G    k           Start index         New frame at BCH codeword
+   ========= ==== =========== =================== ==========================
+   4QAM-NR   1    0           0                   nb/2
+   4QAM      1    0           0                   none
+   16QAM     2    0, 1        k nb                none
+   32QAM     5    0           0                   none
+   32QAM     5    1           nb                  none
+   32QAM     5    2           2 nb                nb/2
+   32QAM     5    3           nb/2                none
+   32QAM     5    4           nb/2 + nb           none
+   64QAM     3    0, 1, 2     k nb                none
+   ========= ==== =========== =================== ==========================
+
+BCH codeword b uses scrambler index b - r when a new frame starts at BCH
+codeword r and b >= r, and start + b otherwise. The largest index is 23, in the
+third codeword of a 64QAM frame at rate 0.8.
+
+
+3. Decoding
+===========
+
+3.1 Arithmetic
+--------------
+
+Posteriors P are 7-bit two's complement and saturate to -63 to +63. The
+initial P is the 5-bit channel LLR, sign-extended (-16 to +15). Messages R are
+sign and magnitude with a 4-bit magnitude (0 to 15). The hard decision HD(x) is
+1 when x < 0 and 0 otherwise. sat7 denotes saturation to -63 to +63.
+
+The decoder uses layered offset min-sum with OFFSET = 1, in the manner of Code
+Implementation, sections Check Node Operations and Fixed-Point
+Considerations. Every iteration processes layers 0 to L-1 in order. All rows
+of a layer are updated from the same layer-start state. Passes of one layer
+touch disjoint bits, so the split into passes never changes a result. For each
+row, with its edges e numbered 0 to d-1 in the schedule order of the layer, the
+steps are as follows:
+
+1. Q_e = sat7(P_e - R_old_e), with R_old = 0 in the first iteration.
+2. m_e = min(abs(Q_e), 15) and s_e = HD(Q_e).
+3. min1 is the smallest m_e, idx the lowest e that reaches it, and min2 the
+   smallest m_e over e other than idx.
+4. stot is the XOR of all s_e.
+5. R_new_e has the sign stot XOR s_e and the magnitude max(min2 - OFFSET, 0)
+   for e = idx, max(min1 - OFFSET, 0) otherwise. A magnitude of 0 carries no
+   sign.
+6. P_new_e = sat7(Q_e + R_new_e).
+
+The parity of a row for the stop rule is the XOR over e of HD(P_e) as read in
+sweep A, before the update. The row holds when that parity is 0. A hard
+decision has changed when HD(P_new_e) differs from HD(P_e).
+
+3.2 Stop rule
+-------------
+
+The stop rule is evaluated after each iteration i, counted from 1. It follows
+Code Implementation, section Early Termination, and uses the conditions given
+below:
+
+* ldpc_ok(i) holds when every row of every layer held in iteration i and no
+  hard decision changed in iteration i.
+* bch_zero(i) holds when every BCH syndrome of the information columns, as they
+  stand after iteration i, is 0.
+* unsat(i) is the number of rows, over all layers, that did not hold in
+  iteration i.
+
+Decoding stops when ldpc_ok(i) holds, or when bch_zero(i) holds and i >=
+MIN_ITER, or when i = MAX_ITER. MAX_ITER and MIN_ITER are the register values
+sampled at beat 0 of the codeword (interface document, section 2.5). The
+hard decisions and unsat of the last iteration are kept for the BCH verdicts.
+
+3.3 BCH verdict
+---------------
+
+Each BCH codeword gets a verdict at the stop, from its syndrome S and the unsat
+of the last iteration. The first rule below that applies is taken:
+
+1. S = 0 gives good.
+2. unsat > T_rate gives failed. T_rate = (K/6) Wmax, where Wmax is the largest
+   column weight among the rate's information columns. One error in each BCH
+   codeword and none elsewhere makes at most T_rate rows fail, so a larger
+   count shows more errors than the BCH code can correct. T_rate is a
+   generated constant.
+3. Otherwise n = log_alpha(S) (0 to 1022). n <= 761 gives corrected, and bit
+   c_j with j = 761 - n is inverted. With j < 752 a data bit changes, else
+   only a parity bit.
+4. n >= 762 gives failed, because the error lies outside the shortened code.
+
+A single error is located by the discrete logarithm, with no locator search.
+A random nonzero syndrome points inside the 762 positions 74 % of the time,
+which is why rule 2 is needed. The paper on a high-throughput, low-complexity
+BCH decoder for NAND flash memory notes the out-of-range location of a
+shortened code in its introduction. The discrete-log table (1,024 x 10 bits)
+is generated RTL.
+
+
+4. Decoder schedule and pipeline
+================================
+
+A layer is processed in P passes of LANES lanes, P = ceil(127 / LANES). Lane i
+of pass p serves row LANES p + i. Each pass has two sweeps over the layer's
+nonzero circulants. Sweep A reads each block column, rotates it, forms Q and
+updates the two minima, the index and the signs. Sweep B starts when the
+minima are final, reads each column again, adds R_new to Q and writes the
+column back. Reads and writes alternate on the single port of the posterior
+macros, three accesses per circulant, which is the required rate of one
+nonzero circulant per three cycles per lane pass. The next pass's sweep A
+issues its first read after sweep B has issued its last one, and its reads
+fill the free port slots between the last writes.
+
+A lane serves one row at a time. It holds that row's old and new compressed
+message (two 4-bit minima, a 5-bit index, the total sign and up to 32 edge
+signs), and the next row's old message is fetched from the check memory into a
+staging register during sweep B. The two-minimum update is a one-cycle loop of
+about eight gates inside one lane.
+
+Columns are stored in relative rotation. A column is written back in the
+rotation in which it was read, and a 7-bit rotation per column (59 registers)
+is kept, so one rotator serves both sweeps and the write-back needs no second
+shifter. Hard decisions are turned back to natural order by a 127-bit, 1-bit
+wide rotator in the BCH unit.
+
+Every column of a pass is marked pending when the pass is issued, and each
+mark is cleared by that column's write. A read waits while its column is
+pending. The one exception is a sweep-A read of a later pass of the same
+layer, which may pass the pending writes of earlier passes because those
+change other bits of the word and sweep B reads the word again. The schedule
+generator orders each layer's circulants so that columns written late by the
+previous layer are read late. The model checks this rule cycle by cycle for
+every rate.
+
+Table 4 gives the pipeline of one block column. The read-to-write latency is
+at most 9 cycles. The stages below use 7, and the wait of 9 cycles at each
+layer boundary in the cycle budget of section 5 rests on the limit of 9.
+
+.. table:: Table 4. Column pipeline
+
+   ===== ===========================================================================
+   Cycle Stage
+   ===== ===========================================================================
+   1     address and enable at PM0 to PM3
+   2     read data registered beside the macro pins
+   3     rotator levels for shifts 64, 32, 16 and 8, registered
+   4     rotator levels for shifts 4, 2 and 1, registered at the lane inputs
+   5     lane arithmetic (sweep A minimum update, sweep B addition with saturation)
+   6     updated positions merged into the word
+   7     write data registered beside the macro pins, write
+   ===== ===========================================================================
+
+Each information column's final hard decisions of an iteration go to the BCH
+unit once, at its last write in that iteration (a schedule flag). At the end
+of each iteration the decoder waits for the BCH unit's bch_zero verdict before
+it starts the next iteration or ends. Table 5 gives the decoder's own
+interface to the rest of the block. Every signal is in clk_core, and rst is
+the synchronous active-high reset from the core's reset synchronizer.
+
+.. list-table:: Table 5. Decoder interface
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - clk, rst, scan_en
+     - in
+     - 1
+     - clock, synchronous reset, clock-gate test enable
+   * - load_ready
+     - out
+     - 1
+     - decoder idle, the load port may be written
+   * - load_valid, load_column
+     - in
+     - 1, 6
+     - write one column (0 to 58)
+   * - load_word
+     - in
+     - 889
+     - 127 posteriors, word[7p+6:7p] = position p, sign-extended and punctured
+   * - start, start_rate, start_max_iter, start_min_iter
+     - in
+     - 1, 2, 4, 4
+     - pulse when load_ready, decoding the loaded codeword with MAX_ITER
+       already limited to 1 to 12
+   * - busy
+     - out
+     - 1
+     - decoding
+   * - hd_valid, hd_column, hd_bits, hd_rotation
+     - out
+     - 1, 6, 127, 7
+     - final hard decisions of one information column in this iteration,
+       hd_bits[s] = natural position (s + hd_rotation) mod 127
+   * - iter_end
+     - out
+     - 1
+     - pulse after the iteration's last hd_valid
+   * - bch_valid, bch_zero
+     - in
+     - 1, 1
+     - verdict for the iteration that just ended
+   * - done, done_iterations, done_ldpc_ok, done_unsat
+     - out
+     - 1, 4, 1, 13
+     - pulse after the last bch_valid, with the iterations run, ldpc_ok and
+       unsat of the last iteration
+
+A load that the ingest drops part-way is never started, and the next load
+overwrites it. The BCH unit turns each column to natural order, forms its
+partial syndrome, writes the column into the codeword's hard-decision slot and
+adds the syndrome to the accumulator of its BCH codeword. At done it forms the
+verdicts, which the slot's descriptor keeps with the channel, the rate and the
+frame layout. The output stage reads a slot's columns in order, inverts the
+corrected bit, descrambles and packs the bytes.
+
+
+5. Throughput and lane count
+============================
+
+The throughput case is four 64QAM channels with PN420 frames and every
+codeword at the cap of 12 iterations. A PN420 frame of 4,200 symbols at 7.56
+Msymbol/s lasts 555.6 us, which gives 1,800 frames and 5,400 codewords per
+second per channel and 21,600 for four channels, or about 50,900 clk_core
+cycles per codeword. The specification's limit is 50,000 cycles per codeword.
+
+The cycle budget of one iteration is 3 P E + 5 P L + 9 L, with E the nonzero
+circulants of the rate (at most 300). The first term is the three port
+accesses per circulant and pass, the second a turnaround of 5 cycles between
+sweep A and sweep B of every pass, and the third a wait of 9 cycles at every
+layer boundary. A codeword at the cap adds 120 cycles to 12 iterations for the
+59-beat load and the waits for the BCH verdict. Table 6 gives the budget for
+each rate and lane count.
+
+.. table:: Table 6. Cycle budget at 300 circulants and 12 iterations
+
+   ===== ====== ======= ====================== ========================
+   Rate  LANES  Passes  Cycles per iteration   Cycles per codeword
+   ===== ====== ======= ====================== ========================
+   0.4   43     3       3,540                  42,600
+   0.4   64     2       2,465                  29,700
+   0.4   127    1       1,390                  16,800
+   0.6   43     3       3,252                  39,144
+   0.6   64     2       2,237                  26,964
+   0.6   127    1       1,222                  14,784
+   0.8   43     3       2,964                  35,688
+   0.8   64     2       2,009                  24,228
+   0.8   127    1       1,054                  12,768
+   ===== ====== ======= ====================== ========================
+
+Rate 0.4 is the worst case at every lane count. At 64 lanes it leaves 20,300
+cycles (41 %) below the limit, and at 43 lanes 7,400 cycles (15 %). The
+turnaround and the layer wait are budgets for the RTL. The workload run of the
+testbench measures cycles per codeword (to be measured).
+
+LANES is 43, 64 or 127, because a value between these needs as many passes as
+the next larger one of them and leaves lanes idle in the last pass. LANES
+starts at 64. Of the values that meet the throughput limit and fit the check
+memory (section 6), LANES is set after the first synthesis to the one whose
+instance count is nearest 50,000, and it is fixed in dtmb_fec_pkg. Table 7
+gives the estimate at 64 lanes, before clock-tree and repair buffers. The first
+synthesis gives the count (to be measured).
+
+.. table:: Table 7. Instance estimate at 64 lanes
+
+   ================================ ===========
+   Unit                             Instances
+   ================================ ===========
+   Lane array                       24,000
+   Rotator and its registers        8,000
+   Posterior memory interface       3,600
+   BCH unit                         4,500
+   Layer scheduler                  3,000
+   Output stage                     2,500
+   Hard-decision buffer             1,800
+   Ingest and channel context       1,500
+   Check memory interface           1,500
+   Register port and file           1,500
+   Pass-through                     650
+   Total                            52,550
+   ================================ ===========
+
+
+6. Memories
+===========
+
+Table 8 lists the macros. All are single-port ASAP7 fakeram macros with a
+typical view only, so every timing figure that rests on them is an estimate.
+Read data appears 218 ps after the clock edge in that view, with 50 ps setup
+and hold at the pins.
+
+.. table:: Table 8. Memories
+
+   =========== ================ ============= ============== ======================================================
+   Name        Macro            Wrapper       Words x bits   Content
+   =========== ================ ============= ============== ======================================================
+   PM0 to PM3  fakeram7_64x256  sram_64x256   64 x 1,024     one block column per word, 127 x 7 bits, 59 words used
+   CM0 to CM3  fakeram_256x128  sram_256x128  256 x 512      compressed messages and edge signs, one record per pass
+   HD0, HD1    fakeram_256x128  sram_256x128  512 x 128      one information column (127 bits) per word
+   =========== ================ ============= ============== ======================================================
+
+Each macro sits behind the wrapper of its type. The kit's model of
+fakeram7_64x256 is empty, and its model of fakeram_256x128 ORs writes and
+returns unknown reads while ce_in is low, so the project writes its own
+simulation models of both.
+
+The check memory stores one record per layer pass. A record is 14 + d planes of
+LANES bits (two minima, the index, the total sign and one sign plane per edge,
+with d the row weight), packed densely into ceil(LANES (14 + d) / 512)
+consecutive words, so every plane has a fixed bit offset whatever d is. A rate
+uses L P records. Table 9 gives the words for the row weights of the present
+matrices (8 and 9, 13 and 14, 27 and 28). Every rate fits in 256 words at every
+lane count. The model's check-memory word count checks this for any matrices
+that the generator writes, and fails above 256.
+
+.. table:: Table 9. Check-memory words
+
+   ===== ============ ========= ========= ==========
+   Rate  Row weights  43 lanes  64 lanes  127 lanes
+   ===== ============ ========= ========= ==========
+   0.4   8, 9         210       210       210
+   0.6   13, 14       207       184       161
+   0.8   27, 28       132       132       121
+   ===== ============ ========= ========= ==========
+
+The hard-decision buffer is a ring of codeword slots of K words (24, 36 or 48)
+over the 512 words of HD0 and HD1. At most ten slots are held, so it holds ten
+rate-0.8 codewords (480 words), and ten slots of any rates always fit. A slot
+is taken at beat 0 of a codeword that is loaded, before decoding starts, so a
+full buffer holds the ingest and never the decoder. The slot is released when
+the last beat of its packet has been transferred. The ten slots cover the time
+in which the stream mux serves the other instances.
+
+
+7. Clocks, resets and modes
+===========================
+
+Table 10 lists the clocks. The three are asynchronous to each other.
+
+.. table:: Table 10. Clocks
+
+   ========= ==================== ========== =============================================
+   Clock     Functional mode      Shift mode Domain
+   ========= ==================== ========== =============================================
+   clk_core  1.1 GHz, 909 ps      10 ns      decoder, ingest, output, register file
+   clk_fab   800 MHz, 1.25 ns     10 ns      pass-through
+   clk_reg   100 MHz, 10 ns       10 ns      register port and handshake
+   ========= ==================== ========== =============================================
+
+Setup is met at the SS corner (0.63 V, 100 C) and hold at SS and FF, with
+5 % OCV, a setup uncertainty of 25 ps and a hold uncertainty of 8 ps. Paths
+that cross between clocks, and paths from the asynchronous reset inputs, are
+held to a maximum delay of one clk_core period.
+
+Each reset input has a reset synchronizer (reset_sync) in its domain. It has
+two asynchronous-reset flip-flops, which assert at once and release on the
+clock, followed by two ordinary flip-flops. The output of the second ordinary
+flip-flop is the domain's synchronous active-high reset, and everything else
+uses it. Assertion and release therefore both reach the logic on a clock edge,
+so no flip-flop resets a cycle apart from the others and clock-gate enables
+change only on the clock. In scan_mode a mux after the last flip-flop takes
+the reset from the reset input instead. Every other flip-flop uses its
+domain's reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. The three synchronizers are rst_core_n into clk_core,
+rst_reg_n into clk_reg and rst_reg_n into clk_core. The pass-through has no
+reset, because a cleared stage would drop the demapper's first writes after a
+reset.
+
+Clock gates are ICGx1 cells behind the clock_gate wrapper, with the test enable
+tied to scan_en. Every clock gate is enabled while its domain's synchronized
+reset is asserted, so gated flip-flops see clock edges during reset. The lane
+array, the rotator, the check-memory interface, the BCH unit and the output
+stage are gated when idle.
+
+Every register-port input is captured and reg_ack and reg_rdata are driven
+by clk_reg registers, so the port is timed against clk_reg alone. The request crosses to
+clk_core and the acknowledge back through two-flip-flop synchronizers
+(sync_2ff). Address, write data and read data cross without synchronizers,
+because the handshake holds them stable in their registers from before the
+synchronized request or acknowledge is seen until after it is answered. The
+core side of the crossing (request synchronizer, access state, acknowledge and
+read-data registers) is reset by rst_reg_n synchronized into clk_core, not by
+the core reset. It starts no access while the core is in reset. A core reset
+therefore neither cuts an access short nor repeats it, and an access that
+waits during a core reset completes after it.
+
+The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
+are 1 and every clock runs at 10 ns. The four-state reset simulation checks
+that no control output is unknown after reset.
+
+
+8. Port timing
+==============
+
+The port budgets count from the mean clock arrival at the registers, with a
+minimum outside delay of 0. Table 11 gives, for each interface, the time left
+inside the block (period minus budget minus the 25 ps setup uncertainty) and
+where its port registers stand. That time covers the clock-to-output or setup
+time of the register, the wire to the pin, the OCV derating and the register's
+clock arrival against the mean.
+
+.. table:: Table 11. Port registers against the budgets
+
+   ================= ======== ======== =========== ================================================
+   Interface         Period   Budget   Left inside Port registers
+   ================= ======== ======== =========== ================================================
+   LLR ingest        909 ps   360 ps   524 ps      input register and llr_ready beside the west pins
+   Stream            909 ps   410 ps   474 ps      output register of the output stage at the east pins
+   Registers         10 ns    4 ns     5,975 ps    clk_reg port registers at the east pins
+   Pass-through in   1,250 ps 650 ps   575 ps      stage 1 in the rows south of PM0
+   Pass-through out  1,250 ps 650 ps   575 ps      stage 2 in the rows north of PM3
+   Scan, shift mode  10 ns    4 ns     5,975 ps    first and last flip-flop of each chain
+   ================= ======== ======== =========== ================================================
+
+Every port register stands within the row region next to its pins, so the
+wire is short. The kit's layer RC gives an Elmore delay of about 5 ps for 50 um
+of M4, small against each figure in the table. The tightest case is the
+stream output, whose 474 ps hold the clock-to-output time, the pin wire and
+the derating. Hold at the inputs, with 0 outside delay, is met by
+buffers where a port register's clock arrives later than the mean. Sign-off
+measures the port budgets and the skew at the port registers.
+
+The pass-through path between its two stages runs over the PM column, where no
+cell can stand, so it is one unbuffered wire of about 200 um. The kit's layer
+RC gives an Elmore delay of about 37 ps on M7 and 66 ps on M5 for that length,
+and about 39 ps and 73 ps with the kit update's capacitance. That is small
+against the 1,250 ps period.
+
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline comes from 48 % utilization, counting the standard cells after
+scan insertion plus the macros over the core area, with an aspect ratio of at
+most 1.3. It is fixed at RTL freeze. The macros cover 14,651 um2 (four
+fakeram7_64x256 of 33.25 um x 46.8 um and six fakeram_256x128 of 16.72 um x
+84 um). The estimate of about 9,000 um2 of cells at 64 lanes gives a core of
+about 49,300 um2, for example 225 um x 218 um (aspect 1.03). The cell area after scan
+insertion comes from the first synthesis (to be measured), and the outline is
+set from it.
+
+The core height must hold the PM column (187.2 um) and the two pass-through
+stages. A stage of 288 scan flip-flops of 0.36 um2 needs about 105 um2, or
+about 6 um of rows across the 33.25 um of the column at half density, and a
+height of 218 um leaves about 15 um on each side. The macro columns take 95.4 um of the width, and about 130 um remain for
+the ingest, the rotator, the lane array and the output stage.
+
+9.2 Macros
+----------
+
+Every macro has its pins on M4 along its long west edge in the unmirrored
+orientation (R0). Table 12 gives the placement.
+
+.. table:: Table 12. Macro columns
+
+   =========== =============== ============ ============== ======================================
+   Macros      Column size     Orientation  Pins face      Place
+   =========== =============== ============ ============== ======================================
+   PM0 to PM3  33.25 x 187.2   MY           east           one column west of centre, PM0 south
+   CM0 to CM3  2 x 16.72 x 168 R0           west           two columns east of the lane array
+   HD0, HD1    16.72 x 168     MY           east           one column near the east edge
+   =========== =============== ============ ============== ======================================
+
+The drawing below shows the arrangement from west to east.
+
+::
+
+                    north: pass_out
+    +------+-------+-------------------+-----------+-----+--------+
+    |      | stage2|                   |           |     |        |
+    |      +-------+                   | CM1   CM3 |     |        |
+    | in-  | PM3 > | rotator   lanes   | <     <   | HD1 | output |
+    | gest | PM2 > | ------->  ----->  |           |  >  | stage, |  east: ts_, reg_,
+    | and  | PM1 > |                   | CM0   CM2 | HD0 | reg    |  scan_, clk_reg,
+    | ctx  | PM0 > |                   | <     <   |  >  | port   |  rst_reg_n
+    |      +-------+                   |           |     |        |
+    |      | stage1|                   |           |     |        |
+    +------+-------+-------------------+-----------+-----+--------+
+     west: llr_   south: pass_in (under PM), clk_core, rst_core_n, clk_fab
+
+The ingest lies between the west edge and the PM column, and its write bus
+crosses the column on M6. The rotator lies beside the PM pins and the lane
+array east of it, held there by a placement guide. CM0 to CM3 stand in two
+columns east of the lanes, pins facing west, with a routing channel of about
+12 um between the columns. HD0 and HD1 face the output stage.
+
+9.3 Pass-through corridor
+-------------------------
+
+The pass-through runs north and south over the PM column on M5 and M7, with
+stage 1 south of PM0 and stage 2 north of PM3, so it stays out of the rotator
+and the lanes. Both layers run north and south. Over the 33.25 um of the
+column M5 has 692 tracks at its 48 nm pitch and M7 519 at 64 nm, so the 288
+wires use about a quarter of them and leave room for the M5 straps.
+
+9.4 Pins
+--------
+
+Table 13 gives the pins of each edge. West and east pins use M4 and M6, south
+and north pins M5 and M7.
+
+.. table:: Table 13. Pins by edge
+
+   ====== ====== ============================================================================
+   Edge   Pins   Ports
+   ====== ====== ============================================================================
+   west   645    ``llr_*`` ports
+   east   245    ``ts_*`` (150), ``reg_*`` (75), ``scan_*`` (18), clk_reg, rst_reg_n
+   south  291    pass_in within the x range of the PM column, clk_core and rst_core_n at the
+                 centre, clk_fab beside pass_in
+   north  288    pass_out within the x range of the PM column
+   ====== ====== ============================================================================
+
+The 288 pass_in pins fit in the 33.25 um of the column on every second track of
+M5 and M7 (13.8 um and 18.4 um for 144 pins each). The same holds for
+pass_out.
+
+
+10. Power grid and IR drop
+==========================
+
+Signals route on M1 to M7, and M8 and M9 carry power. Table 14 gives the grid.
+
+.. table:: Table 14. Power grid
+
+   ======== ================================================================
+   Layer    Use
+   ======== ================================================================
+   M1, M2   rails along the standard-cell rows
+   M5, M6   straps over the logic and the macros (the macro supply pins are
+            M4 stripes, reached from the M5 straps)
+   M8, M9   mesh, with the block's supply pins on M9
+   ======== ================================================================
+
+The specification's limit for static IR drop is 3 % per rail at this level. In
+the chip hierarchy the limit is shared between the levels, because their
+drops add. The analysis assumes 3 mW per fakeram7_64x256 and 4 mW per
+fakeram_256x128, 36 mW for the ten macros, with the cells' power from the
+workload run's activity. The drop comes from the sign-off IR analysis (to be
+measured).
+
+
+11. Scan
+========
+
+Every flip-flop except those of the reset synchronizers is replaced by a scan
+flip-flop after the floorplan. Eight chains are stitched by location after
+global placement: chains 0 to 5 in clk_core, chain 6 in clk_fab and chain 7 in
+clk_reg. No chain crosses a domain or ends at a synchronizer's first stage. In
+scan_mode each domain's synchronized reset follows its reset input, so the
+tester controls it. The chain lengths come from the stitching run (to be
+measured). A scan shift simulation runs through every chain.
+
+
+12. Cell use
+============
+
+The block uses the LVT, RVT and SLVT libraries of ASAP7. SLVT cells are at
+most 32 % of the cells, and LVT is unrestricted. A script of the project
+counts the share on each placed and routed netlist.
+
+
+13. Kit update and ECO
+======================
+
+After the first sign-off a kit update bans every xp33 cell and the XOR2xp5 and
+XNOR2xp5 cells in all three threshold flavours, 32 cells in each. It raises
+wire capacitance by 10 % on M1 to M5 and by 5 % on M6 and M7, in both the
+extraction rules and the layer RC. A script derives the updated dont-use list,
+extraction rules and layer RC from the installed kit into the build folder.
+
+In the installed kit, 18 of the 30 xp33 functions (A2O1A1I, AOI32, AOI33,
+AOI222, AOI311 and the other three- and four-level AOI and OAI cells) have no
+other size. The ECO therefore maps each banned cell either to an allowed size
+of the same function or, from a table, to an allowed decomposition. XOR2 and
+XNOR2 keep their x1 and x2 sizes. The ECO stage reads the frozen routed
+database, applies that map, times with the new RC, repairs setup, hold and
+slew, and routes incrementally. The ECO netlist is proved equal to the frozen
+one. The frozen design's RTL and scripts stay as they are, and any RTL or test
+change is a patch that the build applies to a copy. The ECO has its own
+sign-off configuration with the same limits, a frozen table for ports, pins,
+pin order and outline, and the updated extraction rules on every corner.
+
+The banned cells are counted on the first placed netlist, and that netlist is
+timed with the increased wire capacitance before RTL freeze. The setup margin
+and the free placement area that the frozen design keeps for the ECO are set
+from that, and every later run is held to them. The margin covers the setup
+loss from the capacitance and the slower cells of the map, and the free area
+covers the area that the map adds. Table 15 gives the figures.
+
+.. table:: Table 15. ECO reserve
+
+   ============================================ ======================================================
+   Figure                                       Source
+   ============================================ ======================================================
+   banned cells on the first placed netlist     first placement run, banned-cell count (to be measured)
+   setup loss with the increased capacitance    first placement run, timed with the updated RC (to be
+                                                measured)
+   setup margin kept by the frozen design       set from the two figures above, before RTL freeze
+   free placement area kept for the ECO         set from the banned cells' mapped area, before RTL
+                                                freeze
+   ============================================ ======================================================
+
+
+14. Figures to be measured
+==========================
+
+No figure in this specification comes from a run yet. Table 16 lists those
+that will, and the run that gives each.
+
+.. table:: Table 16. Figures to be measured
+
+   ============================================ ==================================================
+   Figure                                       Run
+   ============================================ ==================================================
+   cell area after scan insertion, outline      first synthesis
+   instance count, final LANES                  first synthesis
+   cycles per codeword at the cap               workload run of the testbench
+   banned cells, setup loss with the update     first placement run, before RTL freeze
+   chain lengths                                scan stitching after global placement
+   SLVT share                                   cell-use script on each placed netlist
+   static IR drop                               sign-off of the frozen design and of the ECO
+   timing at the macro pins                     sign-off, an estimate on the typical-only views
+   ============================================ ==================================================
