@@ -183,7 +183,7 @@ module hd_buffer (
   // ==========================================================================
 
   // Writes take the port first, and a read to the same macro waits.
-  logic [8:0] column_address;
+  logic [7:0] column_address;
   logic [7:0] record_address;
   logic [1:0] column_select;
   logic       record_select;
@@ -197,7 +197,7 @@ module hd_buffer (
   assign next_column_address = decode_base + 9'(next_column_index);
 
   always_ff @(posedge clk) begin
-    column_address <= next_column_address;
+    column_address <= next_column_address[7:0];
   end
 
   always_ff @(posedge clk) begin
@@ -225,12 +225,12 @@ module hd_buffer (
   logic [127:0] macro_write_data [2];
   logic [127:0] macro_read_data [2];
 
-  assign macro_address[0]    = column_select[0] ? column_address[7:0] : read_address[7:0];
+  assign macro_address[0]    = column_select[0] ? column_address : read_address[7:0];
   assign macro_write_data[0] = {1'b0, column_bits};
 
   always_comb begin
     if (column_select[1]) begin
-      macro_address[1]    = column_address[7:0];
+      macro_address[1]    = column_address;
       macro_write_data[1] = {1'b0, column_bits};
     end else if (record_select) begin
       macro_address[1]    = record_address;
