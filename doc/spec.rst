@@ -420,35 +420,47 @@ each rate and lane count.
 
 Rate 0.4 is the worst case at every lane count. At 64 lanes it leaves 20,300
 cycles (41 %) below the limit, and at 43 lanes 7,400 cycles (15 %). The
-turnaround and the layer wait are budgets for the RTL. The workload run of the
-testbench measures cycles per codeword (to be measured).
+turnaround and the layer wait are budgets for the RTL. At 43 lanes the model's
+cycle-level schedule check gives 2,820, 2,779 and 2,743 cycles per iteration at
+rates 0.4, 0.6 and 0.8, and the workload run of the testbench measures 33,942
+cycles per codeword at rate 0.4 and the cap (run place_02), 32 % below the
+limit.
 
 LANES is 43, 64 or 127, because a value between these needs as many passes as
-the next larger one of them and leaves lanes idle in the last pass. LANES
-starts at 64. Of the values that meet the throughput limit and fit the check
-memory (section 6), LANES is set after the first synthesis to the one whose
-instance count is nearest 50,000, and it is fixed in dtmb_fec_pkg. Table 7
-gives the estimate at 64 lanes, before clock-tree and repair buffers. The first
-synthesis gives the count (to be measured).
+the next larger one of them and leaves lanes idle in the last pass. Of the
+values that meet the throughput limit and fit the check memory (section 6),
+LANES is set after the first synthesis to the one whose instance count is
+nearest 50,000, and it is fixed in dtmb_fec_pkg. The first synthesis, at 64
+lanes, gave 82,766 cells (run place_01). The lane array scales with LANES
+and the rest of the block hardly changes, so 43 lanes give the count nearest
+50,000, and LANES is 43 (three passes). Synthesis at 43 lanes gives 61,047 cells (run place_02). Table 7
+gives the estimate at 64 lanes beside both syntheses, all before scan
+insertion, clock-tree and repair buffers.
 
-.. table:: Table 7. Instance estimate at 64 lanes
+.. table:: Table 7. Instances by unit
 
-   ================================ ===========
-   Unit                             Instances
-   ================================ ===========
-   Lane array                       24,000
-   Rotator and its registers        8,000
-   Posterior memory interface       3,600
-   BCH unit                         4,500
-   Layer scheduler                  3,000
-   Output stage                     2,500
-   Hard-decision buffer             1,800
-   Ingest and channel context       1,500
-   Check memory interface           1,500
-   Register port and file           1,500
-   Pass-through                     650
-   Total                            52,550
-   ================================ ===========
+   ================================ ========== ============ ============
+   Unit                             Estimate,  Synthesis,   Synthesis,
+                                    64 lanes   64 lanes     43 lanes
+   ================================ ========== ============ ============
+   Lane array                       24,000     51,543       28,121
+   Rotator and its registers        8,000      4,511        5,503
+   Posterior memory interface       3,600      3,922        3,619
+   BCH unit                         4,500      4,172        4,336
+   Layer scheduler                  3,000      5,126        4,948
+   Output stage                     2,500      4,797        4,883
+   Hard-decision buffer             1,800      632          642
+   Ingest and channel context       1,500      946          968
+   Check memory interface           1,500      3,354        3,403
+   Register port and file           1,500      1,945        1,960
+   Pass-through                     650        864          864
+   Decoder top, clock gates, resets            954          1,800
+   Total                            52,550     82,766       61,047
+   ================================ ========== ============ ============
+
+A lane holds 177 flip-flops (the staged and the old record of 46 bits each,
+32 edge signs and its pipeline registers), which is most of the difference
+from the estimate.
 
 
 6. Memories
@@ -607,16 +619,20 @@ The outline comes from 48 % utilization, counting the standard cells after
 scan insertion plus the macros over the core area, with an aspect ratio of at
 most 1.3. It is fixed at RTL freeze. The macros cover 14,651 um2 (four
 fakeram7_64x256 of 33.25 um x 46.8 um and six fakeram_256x128 of 16.72 um x
-84 um). The estimate of about 9,000 um2 of cells at 64 lanes gives a core of
-about 49,300 um2, for example 225 um x 218 um (aspect 1.03). The cell area after scan
-insertion comes from the first synthesis (to be measured), and the outline is
-set from it.
+84 um). Synthesis at 43 lanes gives 8,764 um2 of cells, and its 17,888
+flip-flops grow by 0.0729 um2 each as scan flip-flops, so the cells cover
+10,068 um2 after scan insertion (run place_02). The core is therefore
+(10,068 + 14,651) / 0.48 = 51,498 um2. The outline is a core of 235.872 um x
+218.160 um (51,458 um2, 48.0 %, aspect 1.08) inside a die of 240.192 um x
+222.480 um. Widths are multiples of 0.432 um and heights of 2.16 um, so that
+the rows, the rails and the macros' M4 pins stay in step.
 
 The core height must hold the PM column (187.2 um) and the two pass-through
 stages. A stage of 288 scan flip-flops of 0.36 um2 needs about 105 um2, or
 about 6 um of rows across the 33.25 um of the column at half density, and a
-height of 218 um leaves about 15 um on each side. The macro columns take 95.4 um of the width, and about 130 um remain for
-the ingest, the rotator, the lane array and the output stage.
+height of 218 um leaves about 15 um on each side. The macro columns take 95.4
+um of the width, and about 140 um remain for the ingest, the rotator, the lane
+array, the BCH unit and the output stage.
 
 9.2 Macros
 ----------
@@ -778,17 +794,14 @@ covers the area that the map adds. Table 15 gives the figures.
 14. Figures to be measured
 ==========================
 
-No figure in this specification comes from a run yet. Table 16 lists those
-that will, and the run that gives each.
+Table 16 lists the figures of this specification that no run has given yet,
+and the run that will give each.
 
 .. table:: Table 16. Figures to be measured
 
    ============================================ ==================================================
    Figure                                       Run
    ============================================ ==================================================
-   cell area after scan insertion, outline      first synthesis
-   instance count, final LANES                  first synthesis
-   cycles per codeword at the cap               workload run of the testbench
    banned cells, setup loss with the update     first placement run, before RTL freeze
    chain lengths                                scan stitching after global placement
    SLVT share                                   cell-use script on each placed netlist

@@ -222,7 +222,8 @@ def record_fit(lanes, lane_slice):
 
 def main():
     parser = argparse.ArgumentParser(description="Check decoder schedule hazards and check-memory fit.")
-    parser.add_argument("--lanes", type=int, default=64, choices=schedule.LANE_CHOICES)
+    parser.add_argument("--lanes", type=int, default=schedule.package_lanes(), choices=schedule.LANE_CHOICES,
+                        help="lane count, by default that of the RTL package")
     parser.add_argument("--order", default="reorder", choices=schedule.ORDERS,
                         help="circulant order within each layer")
     parser.add_argument("--no-scoreboard", action="store_true", help="issue without the pending-column rule")

@@ -13,6 +13,7 @@ import fec
 import ingest
 import ldpc
 import output
+import schedule
 import scrambler
 
 # First 32 bits of the PRBS 1 + x^14 + x^15 from 100101010000000
@@ -236,6 +237,16 @@ def test_counters_and_reset():
     assert block.counters.corrected[1] == fec.COUNTER_LIMIT and block.counters.failed[1] == 1
     block.core_reset()
     assert block.counters.corrected == [0] * 4 and block.ingest.hunting
+
+
+# ---------------------------------------------------------------------------
+# Generated schedule ROM
+# ---------------------------------------------------------------------------
+def test_schedule_rom_current():
+    lanes = schedule.package_lanes()
+    expected = "\n".join(schedule.rom_lines(schedule.build(lanes), lanes)) + "\n"
+    with open(schedule.TARGET) as handle:
+        assert handle.read() == expected, "rerun model/schedule.py for %d lanes" % lanes
 
 
 # ---------------------------------------------------------------------------

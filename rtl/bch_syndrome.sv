@@ -72,12 +72,12 @@ module bch_syndrome (
   localparam logic [9:0][127:0]    POSITION_MASKS = position_masks();
   localparam logic [7:0][9:0][9:0] PLACE_WEIGHTS  = place_weights();
 
+  // Bit q of the result is bit (q - amount) mod 127 of the word. One shift of
+  // the doubled word simulates far faster than a loop over the bits.
   function automatic logic [126:0] rotate_up(input logic [126:0] word, input int amount);
-    logic [126:0] result;
-    for (int q = 0; q < 127; q++) begin
-      result[q] = word[(q + 127 - amount) % 127];
-    end
-    return result;
+    logic [253:0] doubled;
+    doubled = {word, word} << amount;
+    return doubled[253:127];
   endfunction
 
   // ==========================================================================

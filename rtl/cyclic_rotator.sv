@@ -13,11 +13,12 @@ module cyclic_rotator
   output logic [WORD_BITS-1:0] word_out
 );
 
-  // Element i of the result is element (i + step) mod 127 of the word
+  // Element i of the result is element (i + step) mod 127 of the word. One
+  // shift of the doubled word simulates far faster than a loop over elements.
   function automatic logic [WORD_BITS-1:0] rotate(input logic [WORD_BITS-1:0] word, input int step);
-    for (int element = 0; element < CIRCULANT; element++) begin
-      rotate[POST_BITS*element +: POST_BITS] = word[POST_BITS*((element + step) % CIRCULANT) +: POST_BITS];
-    end
+    logic [2*WORD_BITS-1:0] doubled;
+    doubled = {word, word} >> (POST_BITS * step);
+    return doubled[WORD_BITS-1:0];
   endfunction
 
   // ---------------------------------------------------------------------------

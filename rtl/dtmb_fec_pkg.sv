@@ -5,7 +5,7 @@
 package dtmb_fec_pkg;
 
   // Decoder array
-  localparam int LANES        = 64;
+  localparam int LANES        = 43;
   localparam int PASSES       = (127 + LANES - 1) / LANES;
 
   // Code geometry
