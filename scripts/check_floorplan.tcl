@@ -7,6 +7,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 
@@ -173,15 +174,21 @@ foreach bterm [$block getBTerms] {
 # Signals keep to M1 to M7, and only the supply nets use M8 and M9.
 lassign [split $signal_layers -] low_layer high_layer
 if {$high_layer ne "M7"} { fault "layers: signals are set to reach $high_layer" }
+# A wire is decoded step by step, and the decoder names the layer of each
+# path, point and via; opcode 12 ends the wire.
 set top_level [[[$db getTech] findLayer M7] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set routed 0
 foreach net [$block getNets] {
   set kind [$net getSigType]
   if {$kind eq "POWER" || $kind eq "GROUND"} continue
   if {[llength [$net getSWires]]} { fault "layers: signal net [$net getName] has special wires" }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach box [$wire getGeometries] {
-    set layer [$box getTechLayer]
+  incr routed
+  $decoder begin $wire
+  while {[$decoder next] != 12} {
+    set layer [$decoder getLayer]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       fault "layers: signal net [$net getName] runs on [$layer getName]"
       break
@@ -201,14 +208,15 @@ foreach net {VDD VSS} {
 # ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
-# Follows each chain from scan_in through buffers to the SI pins and on from
-# each QN, and holds it to one clock, whole synchronizers and its own port.
+# Follows each chain from scan_in through buffers and inverters to the SI pins
+# and on from each QN, and holds it to one clock, whole synchronizers and its
+# own port. Repair puts inverters into chains too.
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set found [concat $found [loads [[$inst findITerm Y] getNet]]]
     } else {
       lappend found $iterm
@@ -284,10 +292,11 @@ if {$unchained} { fault "scan: $unchained scan flip-flops are in no chain" }
 puts [format "outline      core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
         [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] $aspect]
 puts [format "utilization  %.1f%% at the start, %.1f%% placed" $start_share $placed_share]
+puts "routing      $routed signal nets with wires"
 puts [join $report \n]
 if {[llength $faults]} {
   puts [join [lrange $faults 0 40] \n]
   puts "check_floorplan: FAIL, [llength $faults] faults"
   exit 1
 }
-puts "check_floorplan: pass"
+puts "check_floorplan: PASS"
