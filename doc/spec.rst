@@ -737,16 +737,20 @@ flip-flop after the floorplan. Eight chains are stitched by location after
 global placement: chains 0 to 5 in clk_core, chain 6 in clk_fab and chain 7 in
 clk_reg. No chain crosses a domain or ends at a synchronizer's first stage. In
 scan_mode each domain's synchronized reset follows its reset input, so the
-tester controls it. The chain lengths come from the stitching run (to be
-measured). A scan shift simulation runs through every chain.
+tester controls it. At 43 lanes the stitching run (place_02) gives six clk_core
+chains of 2,875 to 2,877 flip-flops, the clk_fab chain of 576 (both
+pass-through stages) and the clk_reg chain of 56. The scan shift simulation
+runs through every chain (check_scan).
 
 
 12. Cell use
 ============
 
-The block uses the LVT, RVT and SLVT libraries of ASAP7. SLVT cells are at
-most 32 % of the cells, and LVT is unrestricted. A script of the project
-counts the share on each placed and routed netlist.
+The specification allows SLVT cells up to 32 % of the cells and LVT without
+limit. Synthesis and repair use the LVT and RVT libraries alone, because the
+placed design meets timing without SLVT, so the SLVT share is 0.0 % (check_slvt
+on the placed and routed 43-lane databases). SLVT remains available to the
+ECO within the limit.
 
 
 13. Kit update and ECO
@@ -779,16 +783,29 @@ covers the area that the map adds. Table 15 gives the figures.
 
 .. table:: Table 15. ECO reserve
 
-   ============================================ ======================================================
-   Figure                                       Source
-   ============================================ ======================================================
-   banned cells on the first placed netlist     first placement run, banned-cell count (to be measured)
-   setup loss with the increased capacitance    first placement run, timed with the updated RC (to be
-                                                measured)
-   setup margin kept by the frozen design       set from the two figures above, before RTL freeze
-   free placement area kept for the ECO         set from the banned cells' mapped area, before RTL
-                                                freeze
-   ============================================ ======================================================
+   ============================================ ================== =============================================
+   Figure                                       Value              Source
+   ============================================ ================== =============================================
+   banned cells on the first placed netlist     28,860 of 68,615   place_02, check_banned
+   area of those cells                          2,317 um2          place_02, eco_margin
+   cells without an allowed size of their       3,024              place_02, by cell name
+   function (decomposition needed)
+   setup loss at SS with the update's wire      34.2 ps clk_core,  place_02, eco_margin (global-route estimate)
+   capacitance                                  11.5 ps clk_fab,
+                                                7.8 ps clk_reg
+   setup margin kept by the frozen design       50 ps              set from the loss above
+   free placement area kept for the ECO         5,000 um2          set from the banned cells' area
+   free row area of the placed design           21,089 um2         place_02, eco_margin
+   ============================================ ================== =============================================
+
+The setup margin is the capacitance loss of 34.2 ps with about 5 ps for its
+spread between global-route estimates, and about 10 ps for the mapped cells,
+which are slower where an xp33 gate becomes a two-gate decomposition on a
+critical path. The free area is a little over twice the banned cells' area,
+so that every banned cell can take a decomposition of twice its area. The
+reserve is held by the eco_margin check on every placed database, and the
+routed design's worst setup slack at SS is compared with the 50 ps in the
+sign-off record.
 
 
 14. Figures to be measured
@@ -802,9 +819,6 @@ and the run that will give each.
    ============================================ ==================================================
    Figure                                       Run
    ============================================ ==================================================
-   banned cells, setup loss with the update     first placement run, before RTL freeze
-   chain lengths                                scan stitching after global placement
-   SLVT share                                   cell-use script on each placed netlist
    static IR drop                               sign-off of the frozen design and of the ECO
    timing at the macro pins                     sign-off, an estimate on the typical-only views
    ============================================ ==================================================
