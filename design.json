@@ -85,7 +85,8 @@
       "+test=reg_reset +seed=8",
       "+test=backpressure +seed=9",
       "+test=channels +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=channel_reset +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

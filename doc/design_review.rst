@@ -44,7 +44,7 @@ by their +test argument.
        Only sweep-A reads of later passes of the same layer may pass. The
        generator orders the circulants to suit.
      - model's schedule check for all three rates, +test=rates against the
-       model's outputs and iteration counts
+       model's outputs
    * - R3
      - Per-lane slices of 8 or 11 bits overflow the check memory at 43
        lanes, where rate 0.4 needs 270 to 315 of its 256 words.
@@ -139,7 +139,8 @@ by their +test argument.
        that channel's frame start. While it is clear, the channel's
        codewords are discarded whole.
      - +test=channels (a channel whose position is unknown after
-       realignment), +test=core_reset, +test=dropped_beat
+       realignment), +test=channel_reset (a channel that continues
+       mid-frame after a core reset), +test=core_reset, +test=dropped_beat
    * - S2
      - The reset synchronizer's output falls at any phase, so reset assertion
        reaches synchronous logic and clock gates unsynchronized. Some
@@ -149,7 +150,11 @@ by their +test argument.
      - Two ordinary flip-flops follow each asynchronous-reset synchronizer,
        everything is driven from the second, and the scan_mode bypass comes
        after them.
-     - four-state reset simulation, +test=core_reset, +test=reg_reset
+     - four-state reset simulation, the check in every run that llr_ready,
+       the stream outputs, reg_ack and reg_rdata change only on their
+       clock's rising edge, with resets at a random phase in
+       +test=core_reset, +test=stream_reset, +test=channel_reset and
+       +test=reg_reset
    * - S3
      - A random 10-bit syndrome points inside the 762 positions 74 % of the
        time, so about three quarters of the uncorrectable BCH codewords are
@@ -159,7 +164,8 @@ by their +test argument.
        Above (K/6) times the largest information-column weight, which is
        what one error per BCH codeword can cause, every BCH codeword with a
        nonzero syndrome is failed.
-     - +test=bch (codewords failed by the log rule and by the unsat rule)
+     - +test=bch (codewords failed by the log rule and by the unsat rule,
+       seven of them with a logarithm inside the code), +test=workload
    * - S4
      - The ECO's setup margin and free area were to be derived from the
        banned-cell count at the first sign-off, after the design that must
@@ -181,7 +187,8 @@ by their +test argument.
        reset synchronized into clk_core, and no access starts while the core
        is in reset.
      - +test=core_reset and +test=reg_reset (access across each reset and in
-       the first cycle after it), +test=registers
+       the first cycle after it, reads across a core reset that must show
+       both orders), +test=registers
 
 Two further runs cover the behaviour around these fixes. +test=backpressure
 holds ts_tready low over 12 rate-0.8 codewords, so the hard-decision buffer

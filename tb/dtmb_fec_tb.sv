@@ -17,6 +17,7 @@ module dtmb_fec_tb;
   localparam int  HD_SLOTS           = 10;
   localparam int  READY_RISE_CYCLES  = 4;
   localparam int  PREFIX_CODEWORDS   = 3;
+  localparam int  WORKLOAD_CODEWORDS = 5;
 
   localparam real FAB_PERIOD_NS      = 1.25;
   localparam real REG_PERIOD_NS      = 10.0;
@@ -664,11 +665,18 @@ module dtmb_fec_tb;
     end
   endtask
 
+  // Reset input edges fall at a random phase of their clock, at least 5 % of a period from its rising edge
+  task automatic core_reset_edge(input logic level);
+    @(posedge clk_core);
+    bench_random = next_state(bench_random);
+    #(core_period_ns * (0.05 + 0.9 * real'(bench_random[15:0]) / 65536.0));
+    rst_core_n = level;
+  endtask
+
   task automatic core_reset_pulse(input int cycles);
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
-    repeat (cycles) @(negedge clk_core);
-    rst_core_n = 1'b1;
+    core_reset_edge(1'b0);
+    repeat (cycles - 1) @(negedge clk_core);
+    core_reset_edge(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -731,14 +739,56 @@ module dtmb_fec_tb;
     longint span;
     int     intervals;
 
+    use_failed_prefix(WORKLOAD_CODEWORDS);
     run_plain(0, 10);
-    intervals = packets_received - 3;
-    if (intervals < 3) begin
+    intervals = packets_received - 1;
+    if (intervals < WORKLOAD_CODEWORDS - 1) begin
       report($sformatf("workload: %0d packets, too few for a steady-state figure", packets_received));
     end else begin
-      span = packet_end_cycle[packets_received - 1] - packet_end_cycle[2];
+      span = packet_end_cycle[packets_received - 1] - packet_end_cycle[0];
       $display("FIGURE cycles_per_codeword %0d", (span + intervals / 2) / intervals);
     end
+  endtask
+
+  // The run takes the first codewords of a case whose BCH codewords all fail. Every beat of such a case
+  // has ts_tuser set, so FAILED[c] counts nb for each packet of channel c, which the case's own counters confirm.
+  task automatic use_failed_prefix(input int codewords);
+    int whole [4];
+    int prefix [4];
+    int nb;
+    int channel;
+    int last_beat;
+
+    if (beat_count != int'(case_meta[META_CODEWORDS]) * BEATS_PER_CODEWORD || packet_count != int'(case_meta[META_CODEWORDS])
+        || packet_count < codewords) begin
+      fail($sformatf("case %s: %0d whole codewords, each giving a packet, are needed", case_name, codewords));
+    end
+    whole  = '{0, 0, 0, 0};
+    prefix = '{0, 0, 0, 0};
+    for (int packet = 0; packet < packet_count; packet++) begin
+      last_beat = packet_start[packet + 1] - 1;
+      nb        = (16 * (last_beat - packet_start[packet]) + $countones(case_stream[last_beat][143:128])) / 94;
+      channel   = case_stream[packet_start[packet]][145:144];
+      for (int beat = packet_start[packet]; beat <= last_beat; beat++) begin
+        if (!case_stream[beat][147]) begin
+          fail($sformatf("case %s: stream beat %0d has ts_tuser low", case_name, beat));
+        end
+      end
+      whole[channel] = whole[channel] + nb;
+      if (packet < codewords) begin
+        prefix[channel] = prefix[channel] + nb;
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (case_meta[META_CORRECTED + index] != 0 || case_meta[META_FAILED + index] != 32'(whole[index])) begin
+        fail($sformatf("case %s: counters of channel %0d are not those of a case whose BCH codewords all fail",
+                       case_name, index));
+      end
+      case_meta[META_FAILED + index] = 32'(prefix[index]);
+    end
+    beat_count   = codewords * BEATS_PER_CODEWORD;
+    stream_count = packet_start[codewords];
+    packet_count = codewords;
   endtask
 
   // Core reset in mid-codeword, stream continues from the next beat
@@ -768,14 +818,13 @@ module dtmb_fec_tb;
     wait_taken(reset_after);
 
     // The held beat stays offered during the reset
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
-    feed_end   = beat_count;
-    repeat (6) @(negedge clk_core);
+    core_reset_edge(1'b0);
+    feed_end = beat_count;
+    repeat (5) @(negedge clk_core);
     if (beats_taken != reset_after) begin
       report($sformatf("core_reset: %0d beats taken before the reset, %0d intended", beats_taken, reset_after));
     end
-    rst_core_n   = 1'b1;
+    core_reset_edge(1'b1);
     compare_mode = COMPARE_STREAM;
     expect_index = 0;
 
@@ -787,11 +836,46 @@ module dtmb_fec_tb;
     wait_stream_done();
     check_stream_totals();
     check_counters();
+    shift_mode_reset();
   endtask
 
-  // Core reset while ts_tready is held low in mid-packet, then the case again
+  // In scan_mode the synchronized core reset follows rst_core_n directly, so llr_ready falls on the first
+  // rising edge. scan_mode drops again once the synchronizer holds the reset, so the release takes the
+  // usual path.
+  task automatic shift_mode_reset();
+    @(negedge clk_core);
+    if (llr_ready !== 1'b1) begin
+      report("shift mode: llr_ready low with the block idle before the test");
+    end
+    scan_en   = 1'b1;
+    scan_mode = 1'b1;
+    core_reset_edge(1'b0);
+    @(posedge clk_core);
+    @(negedge clk_core);
+    if (llr_ready !== 1'b0) begin
+      report("shift mode: llr_ready still high after the first rising clk_core edge of a core reset");
+    end
+    repeat (2) @(negedge clk_core);
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    repeat (2) @(negedge clk_core);
+    core_reset_edge(1'b1);
+    repeat (8) @(negedge clk_core);
+    if (llr_ready !== 1'b1) begin
+      report("shift mode: llr_ready low eight cycles after the core reset");
+    end
+  endtask
+
+  // Core reset while ts_tready is held low in mid-packet, then the first codewords again
   task automatic run_stream_reset();
     int first_packet_beats;
+
+    // The replay takes the first codewords of a case whose counters stay at 0
+    for (int word = META_CORRECTED; word <= META_INGEST_ERRORS; word++) begin
+      if (case_meta[word] != 0) begin
+        fail("stream_reset: the case must leave every counter at 0");
+      end
+    end
 
     power_up();
     set_case_registers();
@@ -813,15 +897,14 @@ module dtmb_fec_tb;
       report($sformatf("stream_reset: %0d beats taken, not in the middle of packet 0", expect_index));
     end
 
-    @(negedge clk_core);
-    rst_core_n   = 1'b0;
+    core_reset_edge(1'b0);
     compare_mode = COMPARE_OFF;
     feed_end     = 0;
-    repeat (6) @(negedge clk_core);
+    repeat (5) @(negedge clk_core);
     if (ts_tvalid !== 1'b0) begin
       report("stream_reset: ts_tvalid still high in the core reset");
     end
-    rst_core_n = 1'b1;
+    core_reset_edge(1'b1);
 
     // Registers are back at reset values, so the case's values go in before the replay
     ready_mode = READY_RANDOM;
@@ -830,9 +913,9 @@ module dtmb_fec_tb;
     @(negedge clk_core);
     expect_index = 0;
     compare_mode = COMPARE_STREAM;
-    take_target   = beats_taken + beat_count;
-    expect_target = stream_count;
-    start_feed(0, beat_count, 15);
+    take_target   = beats_taken + PREFIX_CODEWORDS * BEATS_PER_CODEWORD;
+    expect_target = packet_start[PREFIX_CODEWORDS];
+    start_feed(0, PREFIX_CODEWORDS * BEATS_PER_CODEWORD, 15);
     wait_stream_done();
     check_stream_totals();
     check_counters();
@@ -897,8 +980,7 @@ module dtmb_fec_tb;
     // Write during a core reset lands after it, on the reset values
     reg_write(ADDR_ITERATION, 32'h0000_0305);
     @(negedge clk_reg);
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
+    core_reset_edge(1'b0);
     fork
       begin
         repeat (3) begin
@@ -907,8 +989,7 @@ module dtmb_fec_tb;
             report("reg_ack of a write rose while rst_core_n was low");
           end
         end
-        @(negedge clk_core);
-        rst_core_n = 1'b1;
+        core_reset_edge(1'b1);
       end
       begin
         reg_access(1'b1, ADDR_CONTROL, 32'h0000_0006, value);
@@ -938,6 +1019,11 @@ module dtmb_fec_tb;
       end
     end
     $display("NOTE reads across a core reset: %0d of 12 returned the value before the reset", taken_reads);
+    // The sweep must place the reset both after and before the read is performed
+    if (taken_reads == 0 || taken_reads == 12) begin
+      report($sformatf("reg_reset: %0d of 12 reads across a core reset were performed before it, so one order went unseen",
+                       taken_reads));
+    end
     reg_expect(ADDR_STATUS, 32'h0, "STATUS at the end");
   endtask
 
@@ -954,11 +1040,19 @@ module dtmb_fec_tb;
 
   // The requester is reset with the port
   task automatic port_reset(input int cycles);
-    @(negedge clk_reg);
-    rst_reg_n = 1'b0;
-    reg_req   = 1'b0;
-    repeat (cycles) @(negedge clk_reg);
-    rst_reg_n = 1'b1;
+    port_reset_edge(1'b0);
+    repeat (cycles - 1) @(negedge clk_reg);
+    port_reset_edge(1'b1);
+  endtask
+
+  task automatic port_reset_edge(input logic level);
+    @(posedge clk_reg);
+    bench_random = next_state(bench_random);
+    #(REG_PERIOD_NS * (0.05 + 0.9 * real'(bench_random[15:0]) / 65536.0));
+    rst_reg_n = level;
+    if (!level) begin
+      reg_req = 1'b0;
+    end
   endtask
 
   // Ten rate-0.8 codewords fill the hard-decision buffer
@@ -1028,6 +1122,92 @@ module dtmb_fec_tb;
     wait_stream_done();
     check_stream_totals();
     check_counters();
+  endtask
+
+  // Channel 1 continues mid-frame after a core reset while channel 0 starts a frame
+  task automatic run_channel_reset();
+    int           order [9];
+    int           packets [5];
+    int           base;
+    int           cut;
+    logic [647:0] first;
+
+    // Codeword n of the case is codeword n div 4 of a 64QAM frame at rate 0.8 on channel n mod 4
+    if (beat_count != int'(case_meta[META_CODEWORDS]) * BEATS_PER_CODEWORD || case_meta[META_CODEWORDS] < 10) begin
+      fail("channel_reset: the case must hold at least ten whole codewords");
+    end
+    for (int codeword = 0; codeword < 10; codeword++) begin
+      first = case_beats[codeword * BEATS_PER_CODEWORD];
+      if (first[641:639] != 3'd4 || first[638:637] != 2'd2 || first[636:635] != 2'(codeword % 4)
+          || first[642] != (codeword < 4)) begin
+        fail($sformatf("channel_reset: codeword %0d is not the 64QAM rate-0.8 codeword %0d of channel %0d",
+                       codeword, codeword / 4, codeword % 4));
+      end
+    end
+    for (int word = META_CORRECTED; word <= META_INGEST_ERRORS; word++) begin
+      if (case_meta[word] != 0) begin
+        fail("channel_reset: the case must leave every counter at 0");
+      end
+    end
+
+    // Before the reset, channel 1 starts a frame and its second codeword is cut. After it, the rest of
+    // that codeword, then channel 0's frame with channel 1's second and third codewords between its own,
+    // and channel 1's next frame.
+    order = '{1, 5, 0, 5, 4, 9, 8, 1, 5};
+    base  = BEAT_DEPTH / 2;
+    for (int index = 0; index < 9; index++) begin
+      for (int beat = 0; beat < BEATS_PER_CODEWORD; beat++) begin
+        case_beats[base + index * BEATS_PER_CODEWORD + beat] = case_beats[order[index] * BEATS_PER_CODEWORD + beat];
+      end
+    end
+    packets = '{0, 4, 8, 1, 5};
+    select_packets(packets);
+
+    power_up();
+    set_case_registers();
+    stall_percent = 25;
+    ready_mode    = READY_RANDOM;
+    compare_mode  = COMPARE_OFF;
+    cut           = BEATS_PER_CODEWORD + 30;
+    start_feed(base, base + cut, 15);
+    wait_taken(cut);
+    core_reset_edge(1'b0);
+    repeat (5) @(negedge clk_core);
+    core_reset_edge(1'b1);
+
+    // Registers are back at reset values, so the case's values go in before the feed goes on
+    compare_mode = COMPARE_STREAM;
+    expect_index = 0;
+    set_case_registers();
+    take_target   = 9 * BEATS_PER_CODEWORD;
+    expect_target = stream_count;
+    start_feed(base + cut, base + 9 * BEATS_PER_CODEWORD, 15);
+    wait_stream_done();
+    check_stream_totals();
+    check_counters();
+  endtask
+
+  // Expected stream cut down to the listed packets of the case, in the order given
+  task automatic select_packets(input int packets [5]);
+    logic [147:0] selected [STREAM_DEPTH];
+    int           starts [PACKET_LIMIT];
+    int           count;
+
+    starts = packet_start;
+    starts[packet_count] = stream_count;
+    count = 0;
+    foreach (packets[index]) begin
+      packet_start[index] = count;
+      for (int beat = starts[packets[index]]; beat < starts[packets[index] + 1]; beat++) begin
+        selected[count] = case_stream[beat];
+        count = count + 1;
+      end
+    end
+    for (int beat = 0; beat < count; beat++) begin
+      case_stream[beat] = selected[beat];
+    end
+    packet_count = $size(packets);
+    stream_count = count;
   endtask
 
   // Register map, counters and the iteration limits
@@ -1255,6 +1435,7 @@ module dtmb_fec_tb;
     // Case of each run
     case (test_name)
       "stream_reset", "reg_reset": load_case("rates");
+      "channel_reset":             load_case("backpressure");
       "registers":                 load_case("workload");
       "workload", "rates", "frames", "bch", "core_reset", "dropped_beat", "channels", "backpressure":
         load_case(test_name);
@@ -1265,14 +1446,15 @@ module dtmb_fec_tb;
     $display("RUN test %s seed %0d clk_core %0.3f ns", test_name, seed, core_period_ns);
 
     case (test_name)
-      "workload":     run_workload();
-      "core_reset":   run_core_reset();
-      "stream_reset": run_stream_reset();
-      "reg_reset":    run_reg_reset();
-      "backpressure": run_backpressure();
-      "bch":          run_bch();
-      "registers":    run_registers();
-      default:        run_plain(15, 25);
+      "workload":      run_workload();
+      "core_reset":    run_core_reset();
+      "stream_reset":  run_stream_reset();
+      "reg_reset":     run_reg_reset();
+      "backpressure":  run_backpressure();
+      "bch":           run_bch();
+      "registers":     run_registers();
+      "channel_reset": run_channel_reset();
+      default:         run_plain(15, 25);
     endcase
 
     // Verdict

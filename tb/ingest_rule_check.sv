@@ -32,6 +32,8 @@ module ingest_rule_check (
   alignment_t alignment;
   int         beat;
   logic [1:0] channel;
+  realtime    last_rise;
+  logic       clock_seen;
 
   initial begin
     errors      = 0;
@@ -41,6 +43,8 @@ module ingest_rule_check (
     alignment   = HUNTING;
     beat        = 0;
     channel     = '0;
+    last_rise   = 0.0;
+    clock_seen  = 1'b0;
   end
 
   // A reset pulse shorter than a cycle still counts
@@ -54,6 +58,19 @@ module ingest_rule_check (
     end
     errors = errors + 1;
   endtask
+
+  // llr_ready moves only on a rising clk_core edge, also when the reset input falls between edges
+  always @(posedge clk_core) begin
+    last_rise  = $realtime;
+    clock_seen = 1'b1;
+  end
+
+  always @(llr_ready) begin
+    if (clock_seen && $realtime != last_rise) begin
+      report($sformatf("llr_ready changed to %b %0.3f ns after the last rising clk_core edge", llr_ready,
+                       $realtime - last_rise));
+    end
+  end
 
   always @(posedge clk_core) begin
     logic in_reset;

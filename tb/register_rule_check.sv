@@ -32,6 +32,8 @@ module register_rule_check (
   logic        write_access;
   int          wait_samples;
   logic        wait_exempt;
+  realtime     last_rise;
+  logic        clock_seen;
 
   initial begin
     errors           = 0;
@@ -46,6 +48,8 @@ module register_rule_check (
     write_access     = 1'b0;
     wait_samples     = 0;
     wait_exempt      = 1'b1;
+    last_rise        = 0.0;
+    clock_seen       = 1'b0;
   end
 
   always @(negedge rst_reg_n) begin
@@ -62,6 +66,19 @@ module register_rule_check (
     end
     errors = errors + 1;
   endtask
+
+  // reg_ack and reg_rdata move only on a rising clk_reg edge, also when a reset input falls between edges
+  always @(posedge clk_reg) begin
+    last_rise  = $realtime;
+    clock_seen = 1'b1;
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (clock_seen && $realtime != last_rise) begin
+      report($sformatf("reg_ack %b or reg_rdata changed %0.3f ns after the last rising clk_reg edge", reg_ack,
+                       $realtime - last_rise));
+    end
+  end
 
   always @(posedge clk_reg) begin
     logic in_reset;

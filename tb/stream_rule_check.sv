@@ -26,6 +26,8 @@ module stream_rule_check (
   logic         reset_event;
   logic         held;
   logic [147:0] held_beat;
+  realtime      last_rise;
+  logic         clock_seen;
 
   initial begin
     errors      = 0;
@@ -34,6 +36,8 @@ module stream_rule_check (
     reset_event = 1'b0;
     held        = 1'b0;
     held_beat   = '0;
+    last_rise   = 0.0;
+    clock_seen  = 1'b0;
   end
 
   always @(negedge rst_core_n) begin
@@ -46,6 +50,19 @@ module stream_rule_check (
     end
     errors = errors + 1;
   endtask
+
+  // Stream outputs move only on a rising clk_core edge, also when the reset input falls between edges
+  always @(posedge clk_core) begin
+    last_rise  = $realtime;
+    clock_seen = 1'b1;
+  end
+
+  always @(ts_tvalid or ts_tdata or ts_tkeep or ts_tlast or ts_tid or ts_tuser) begin
+    if (clock_seen && $realtime != last_rise) begin
+      report($sformatf("ts_tvalid %b or its beat changed %0.3f ns after the last rising clk_core edge", ts_tvalid,
+                       $realtime - last_rise));
+    end
+  end
 
   always @(posedge clk_core) begin
     logic         in_reset;
