@@ -239,6 +239,25 @@ def test_counters_and_reset():
     assert block.counters.corrected == [0] * 4 and block.ingest.hunting
 
 
+def test_log_table_rtl():
+    # Every entry of the generated RTL table, against powers of alpha formed here by shift and reduction
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "generated", "bch_log_table.sv")
+    entries = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.replace(":", " ").replace(";", " ").split()
+            if len(fields) == 4 and fields[0].startswith("10'h") and fields[1] == "exponent":
+                entries[int(fields[0][4:], 16)] = int(fields[3][4:])
+    assert sorted(entries) == list(range(1024)), "the table must hold all 1,024 syndromes"
+    assert entries[0] == 0
+    power = 1
+    for exponent in range(bch.FIELD_ORDER):
+        assert entries[power] == exponent, "syndrome %03x" % power
+        power <<= 1
+        if power & 0x400:
+            power ^= bch.POLYNOMIAL
+
+
 # ---------------------------------------------------------------------------
 # Generated schedule ROM
 # ---------------------------------------------------------------------------

@@ -169,7 +169,13 @@ module bch_log
       corrected_count <= '0;
       failed_count    <= '0;
     end else if (advance & valid2) begin
-      record_word[12*index2 +: 12] <= {failed, corrected & (position < 10'd752), corrected ? position : 10'd0};
+      // Constant slices, because the variable part-select came out of netlist
+      // writing as a select with a negative base, which the simulator read as 0.
+      for (int slot = 0; slot < 8; slot++) begin
+        if (index2 == 3'(slot)) begin
+          record_word[12*slot +: 12] <= {failed, corrected & (position < 10'd752), corrected ? position : 10'd0};
+        end
+      end
       corrected_count              <= corrected_count + {3'd0, corrected};
       failed_count                 <= failed_count + {3'd0, failed};
     end
