@@ -35,7 +35,7 @@ step schedule     python3 model/check_schedule.py --lanes "$lanes"
 step generated    sh -c 'python3 model/gen_tables.py && python3 model/schedule.py --lanes '"$lanes"' && python3 model/make_cases.py && git diff --exit-code --stat rtl/generated tests/cases'
 
 # Sign-off on the sources
-step bench        signoff run signoff/dtmb_fec.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+step bench        signoff run signoff/dtmb_fec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # Layout through detailed placement, with the stage checks, the proof and the floorplan check
 step flow         make place FLOW_THREADS="$threads"
