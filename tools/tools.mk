@@ -11,3 +11,6 @@ LAYOUT = FLOW_HOOK=tools/stage_hook.tcl laypnr --no-guess -exit
 
 # Equivalence: eqcheck against a reference written by gatesyn
 EQUIVALENCE = tools/equivalence.sh
+
+# Simulation: Poppy runs a check bench in four states, on RTL or, with --cells, on a netlist with the kit's models
+SIMULATION = tools/simulate.sh
