@@ -14,6 +14,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_BASE := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/stage_hook.tcl
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place \
+        clock_tree global_route detail_route finish routed_picture handoff signoff \
         picture check_floorplan equivalence ci-place clean FORCE
 
 all: place check_floorplan
@@ -28,7 +29,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@
 define layout_stage
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
 	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_REPORTS=$(FLOW)/reports \
-	  $(LAYOUT) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 || { tail -40 $(FLOW)/logs/$(1).log; exit 1; }
+	  FLOW_VIEWS=$(FLOW)/views $(LAYOUT) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 || { tail -40 $(FLOW)/logs/$(1).log; exit 1; }
 	@grep -h '^[a-z_ ]*:' $(FLOW)/logs/$(1).log | grep -v '^\[' | tail -20 || true
 endef
 
@@ -87,6 +88,90 @@ $(FLOW)/6_detail_place.odb: $(FLOW)/detail_place.inputs
 	$(call layout_stage,detail_place,$(FLOW)/5_scan_stitch.odb,$@)
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ---------------------------------------------------------------------------
+FINAL        := $(FLOW)/final
+ROUTE_BASE   := flow/stage_reports.tcl $(FLOW_BASE) $(SDC_FILES)
+
+clock_tree:   $(FLOW)/7_clock_tree.odb
+global_route: $(FLOW)/8_global_route.odb
+detail_route: $(FLOW)/9_detail_route.odb
+finish:       $(FINAL)/$(TOP).gds routed_picture
+
+$(FLOW)/clock_tree.inputs: $(FLOW)/6_detail_place.odb FORCE
+	@$(call stamp,$(FLOW)/6_detail_place.odb flow/clock_tree.tcl $(ROUTE_BASE))
+$(FLOW)/7_clock_tree.odb: $(FLOW)/clock_tree.inputs
+	$(call layout_stage,clock_tree,$(FLOW)/6_detail_place.odb,$@)
+
+$(FLOW)/global_route.inputs: $(FLOW)/7_clock_tree.odb FORCE
+	@$(call stamp,$(FLOW)/7_clock_tree.odb flow/global_route.tcl $(ROUTE_BASE))
+$(FLOW)/8_global_route.odb: $(FLOW)/global_route.inputs
+	$(call layout_stage,global_route,$(FLOW)/7_clock_tree.odb,$@)
+
+$(FLOW)/detail_route.inputs: $(FLOW)/8_global_route.odb FORCE
+	@$(call stamp,$(FLOW)/8_global_route.odb flow/detail_route.tcl $(ROUTE_BASE))
+$(FLOW)/9_detail_route.odb: $(FLOW)/detail_route.inputs
+	$(call layout_stage,detail_route,$(FLOW)/8_global_route.odb,$@)
+
+# Fill, final database, DEF and netlist
+$(FLOW)/finish.inputs: $(FLOW)/9_detail_route.odb FORCE
+	@$(call stamp,$(FLOW)/9_detail_route.odb flow/finish.tcl $(ROUTE_BASE))
+$(FINAL)/$(TOP).def: $(FLOW)/finish.inputs
+	@mkdir -p $(FINAL)
+	$(call layout_stage,finish,$(FLOW)/9_detail_route.odb,$(FINAL)/$(TOP).odb)
+
+# GDS merge of the final DEF with the cells' layouts, by KLayout
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds_merge.py
+	FLOW_DEF=$< FLOW_GDS=$@ klayout -zz -r flow/gds_merge.py > $(FLOW)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/gds_merge.log; exit 1; }
+	@tail -3 $(FLOW)/logs/gds_merge.log
+
+routed_picture: $(FINAL)/$(TOP)_routed.png
+
+$(FINAL)/$(TOP)_routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# GDS, abstract LEF, netlist, SPEF, the functional SDC as timed on the final
+# layout, and a Liberty view for each corner, each written in its own session.
+HANDOFF         := $(FLOW)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+handoff: $(HANDOFF)/$(TOP).gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
+$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).sdc: $(FINAL)/$(TOP).def flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF)
+	FLOW_STAGE=handoff_views FLOW_INPUT=$(FINAL)/$(TOP).odb FLOW_OUTPUT=$(HANDOFF) FLOW_REPORTS=$(FLOW)/reports \
+	  FLOW_VIEWS=$(FLOW)/views $(LAYOUT) flow/handoff_views.tcl > $(FLOW)/logs/handoff_views.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/handoff_views.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).sdc flow/timing_model.tcl
+	FLOW_STAGE=timing_model FLOW_CORNER=$* FLOW_INPUT=$(FINAL)/$(TOP).odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(FLOW)/reports \
+	  FLOW_VIEWS=$(FLOW)/views $(LAYOUT) flow/timing_model.tcl > $(FLOW)/logs/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/timing_model_$*.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Rebuilds the level from synthesis to GDS, then runs the sign-off command and
+# the project's own checks. OWN_CHECKS names the make targets of those checks.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+OWN_CHECKS  ?= own_checks
+
+signoff: finish
+	status=0; \
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW) --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Picture, checks and equivalence
 # ---------------------------------------------------------------------------
 picture: $(FLOW)/$(TOP)_placed.png
@@ -115,3 +200,70 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+# Checks that the sign-off command does not make. They run on the placed
+# database by default and on the routed one with CHECK_ON=routed. eco_margin
+# always reads the placed database, because the reserve is set before freeze.
+# check_banned holds an ECO database to the kit update; on the frozen design
+# it gives the count of cells that the ECO must map, and fails.
+CHECKS      := $(FLOW)/checks
+CHECK_ON    ?= placed
+SRAM_MODELS := models/fakeram7_64x256.sv models/fakeram_256x128.sv
+CHECK_TOOL   = openroad -exit -no_init -threads $(FLOW_THREADS)
+
+ifeq ($(CHECK_ON),routed)
+CHECK_NETLIST := $(FLOW)/final/$(TOP).v
+CHECK_DEF     := $(FLOW)/final/$(TOP).def
+CHECK_GDS     := $(FLOW)/final/$(TOP).gds
+else
+CHECK_NETLIST := $(FLOW)/6_detail_place.v
+CHECK_DEF     := $(FLOW)/$(TOP)_placed.def
+CHECK_GDS     :=
+endif
+
+# ECO reserve from the specification (section 13): setup margin in ps and free
+# row area in um2. eco_margin fails while either is empty.
+ECO_SETUP_MARGIN ?= 50
+ECO_FREE_AREA    ?= 5000
+
+# Runs an OpenROAD check script with its log in $(CHECKS): script, settings
+define own_check
+	@mkdir -p $(CHECKS)
+	$(2) $(CHECK_TOOL) $(1) > $(CHECKS)/$(notdir $(basename $(1))).log 2>&1 \
+	  || { grep -v WARNING $(CHECKS)/$(notdir $(basename $(1))).log | tail -30; exit 1; }
+	@sed -n '/^design\|^outline/,$$p' $(CHECKS)/$(notdir $(basename $(1))).log
+endef
+
+.PHONY: own_checks check_layout check_scan check_reset check_slvt check_passthrough check_banned eco_margin
+
+own_checks: check_layout check_scan check_reset check_slvt check_passthrough check_banned eco_margin
+
+check_layout:
+	$(call own_check,scripts/check_floorplan.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_NETLIST=$(FLOW)/synth/$(TOP).v)
+
+check_scan:
+	@mkdir -p $(CHECKS)/scan
+	python3 -B scripts/scan_chains.py $(CHECK_NETLIST) $(CHECKS)/scan/chains.args
+	$(SIMULATION) $(CHECKS)/scan scan_shift_tb --cells $(CHECK_NETLIST) $(SRAM_MODELS) tests/gate/scan_shift_tb.sv \
+	  $$(cat $(CHECKS)/scan/chains.args)
+
+check_reset:
+	$(SIMULATION) $(CHECKS)/reset_rtl reset_tb $(RTL_FILES) models/ICGx1_ASAP7_75t_R.sv $(SRAM_MODELS) tests/gate/reset_tb.sv
+	$(SIMULATION) $(CHECKS)/reset_netlist reset_tb --cells $(CHECK_NETLIST) $(SRAM_MODELS) tests/gate/reset_tb.sv
+
+check_slvt:
+	python3 -B scripts/check_slvt.py $(CHECK_NETLIST)
+
+check_passthrough:
+	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef)
+
+check_banned:
+	python3 -B scripts/check_banned.py $(CHECK_NETLIST)
+	$(if $(CHECK_GDS),python3 -B scripts/check_banned.py $(CHECK_GDS))
+
+eco_margin:
+	$(call own_check,scripts/eco_margin.tcl,CHECK_DESIGN=$(FLOW)/$(TOP)_placed.def \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FREE_AREA=$(ECO_FREE_AREA))

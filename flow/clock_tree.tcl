@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/settings.tcl
-set timing_corners {ss ff}
+set timing_corners $clock_corners
 source flow/libraries.tcl
 set_thread_count $threads
 read_db $::env(FLOW_INPUT)
@@ -11,18 +11,19 @@ read_sdc constraints/dtmb_fec_flow.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock wires are priced and routed on M5, whose resistance is a third of the
+# Clock wires are priced on M5, whose resistance is about a third of the
 # platform's estimate for clock nets.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well
-# before the flip-flops around them. Their clock pins leave the tree and are
-# hung on the register tree afterwards.
+# before the flip-flops around them. Their clock pins leave the tree here and
+# are hung on the register tree afterwards. A macro's net is clk_core or the
+# output of a clock gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -30,31 +31,117 @@ foreach inst [$block getInsts] {
   dict set macro_clocks [$inst getName] [[$pin getNet] getName]
   $pin disconnect
 }
+if {[dict size $macro_clocks] != 10} {
+  error "clock_tree: expected 10 macros, found [dict size $macro_clocks]"
+}
 
+# ---------------------------------------------------------------------------
+# Trees
+# ---------------------------------------------------------------------------
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -max_skew $clock_max_skew \
+  -max_sink_slew $clock_max_sink_slew \
   -sink_clustering_size $clock_cluster_size
 
-# Each macro takes the leaf net of the nearest flip-flop on its own clock.
-dict for {name root} $macro_clocks {
-  set inst [$block findInst $name]
-  set pin  [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach iterm [[$block findNet $root] getITerms] {}
-  foreach flop [$block getInsts] {
-    if {![string match SDFH* [[$flop getMaster] getName]]} continue
-    set clock [[$flop findITerm CLK] getNet]
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$distance < $best_distance && [clock_root $clock] eq $root} {
-      set best_distance $distance
-      set best $clock
+# Net at the head of a tree branch: a port or a clock gate output, found by
+# walking up through the tree's buffers and inverters
+proc clock_root {net} {
+  global root_of_net
+  set name [$net getName]
+  if {[info exists root_of_net($name)]} { return $root_of_net($name) }
+  set root $name
+  if {![llength [$net getBTerms]]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set root [clock_root [[$inst findITerm A] getNet]]
+      }
     }
   }
-  $pin connect $best
-  puts [format "clock_tree: %s on %s, %.1f um from its flip-flop" $name [$best getName] [expr {$best_distance / double($dbu)}]]
+  set root_of_net($name) $root
+  return $root
 }
+
+# Leaf nets, with the flip-flops that they clock
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend leaves [clock_root $net] [list $net {*}[$inst getLocation]]
+}
+
+# A macro's clock pin loads as much as fifty flip-flops (25 fF), so it gets a
+# leaf buffer of its own beside the pin. The buffer copies the leaf buffer of
+# the nearest flip-flop on the macro's branch and is fed from the same net,
+# which puts the macro at the flip-flops' depth and leaves their leaves as
+# the tree built them.
+set index 0
+dict for {name root} $macro_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  if {![dict exists $leaves $root]} {
+    error "clock_tree: no flip-flop is clocked from $root, the clock of $name"
+  }
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    error "clock_tree: the leaf net [$best getName] of $name has no clock buffer"
+  }
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$index]
+  set output [odb::dbNet_create $block clknet_macro_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock_tree: %s on %s (%s) beside %s, %.1f um from its nearest flip-flop" \
+    $name [$buffer getName] [[$leaf_buffer getMaster] getName] [$leaf_buffer getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+
+# The new buffers stand on the macros' edges until they find legal sites.
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Port budgets and repair
+# ---------------------------------------------------------------------------
+# Port delays now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc constraints/dtmb_fec_flow.sdc
+estimate_parasitics -placement
+
+source flow/stage_reports.tcl
+report_stage clock_tree_unrepaired
+
+repair_timing -setup -setup_margin $clock_setup_margin
+repair_timing -hold -hold_margin $clock_hold_margin
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+check_endpoints
+report_stage clock_tree
+
+write_db $::env(FLOW_OUTPUT)

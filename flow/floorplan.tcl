@@ -44,11 +44,18 @@ foreach {kind count} {pm 4 cm 4 hd 2} {
 set pm_height 46.8
 set cm_height 84.0
 
+# Stacked macros stand 0.96 um (20 M4 tracks) apart. Their pins run to within
+# 48 nm of the macro edge, and between abutting macros the router cannot
+# reach the edge pin without breaking spacing to the neighbour's obstruction.
+set stack_gap 0.96
+set pm_pitch  [expr {$pm_height + $stack_gap}]
+set cm_pitch  [expr {$cm_height + $stack_gap}]
+
 # PM0 to PM3 stacked south to north, pins east into the rotator
 for {set index 0} {$index < 4} {incr index} {
   place_macro -macro_name [dict get $memories pm $index] -orientation MY \
     -location [list [expr {$core_margin + $pm_column_x}] \
-                    [expr {$core_margin + $pm_column_y + $index * $pm_height}]]
+                    [expr {$core_margin + $pm_column_y + $index * $pm_pitch}]]
 }
 
 # CM0 and CM1 in the west column, CM2 and CM3 in the east one, pins west
@@ -56,14 +63,14 @@ for {set index 0} {$index < 4} {incr index} {
   set x [expr {$index < 2 ? $cm_west_x : $cm_east_x}]
   place_macro -macro_name [dict get $memories cm $index] -orientation R0 \
     -location [list [expr {$core_margin + $x}] \
-                    [expr {$core_margin + $cm_y + ($index % 2) * $cm_height}]]
+                    [expr {$core_margin + $cm_y + ($index % 2) * $cm_pitch}]]
 }
 
 # HD0 and HD1 near the east edge, pins east into the output stage
 for {set index 0} {$index < 2} {incr index} {
   place_macro -macro_name [dict get $memories hd $index] -orientation MY \
     -location [list [expr {$core_margin + $hd_x}] \
-                    [expr {$core_margin + $hd_y + $index * $cm_height}]]
+                    [expr {$core_margin + $hd_y + $index * $cm_pitch}]]
 }
 
 foreach inst [$block getInsts] {
@@ -182,7 +189,7 @@ make_region datapath $datapath_region $datapath_cells
 set pass_x1 [expr {$pm_low - $core_margin - $macro_halo}]
 set pass_x2 [expr {$pm_high - $core_margin + $macro_halo}]
 make_region pass_first [list $pass_x1 0.0 $pass_x2 [expr {$pm_column_y - $macro_halo}]] $pass_first_cells
-make_region pass_last [list $pass_x1 [expr {$pm_column_y + 4 * $pm_height + $macro_halo}] \
+make_region pass_last [list $pass_x1 [expr {$pm_column_y + 4 * $pm_height + 3 * $stack_gap + $macro_halo}] \
                             $pass_x2 $core_height] $pass_last_cells
 
 write_db $::env(FLOW_OUTPUT)

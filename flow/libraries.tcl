@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# libraries.tcl : technology, cell and macro views at the slow corner
+# libraries.tcl : technology, cell and macro views by corner
 # ---------------------------------------------------------------------------
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -13,16 +13,49 @@ read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $lef_dir/fakeram_256x128.lef
 
-# Timing views, SS 0.63 V 100 C
-foreach vt {LVT RVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Timing views
+# Placement reads SS (0.63 V, 100 C) alone. The clock tree and later stages
+# set timing_corners before this file, for example {SS FF}, and then every
+# library is read once for each corner.
+if {![info exists timing_corners]} {
+  set timing_corners {SS}
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeram_256x128.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+
+# The macros have a typical view only, which serves every corner. A library
+# name may be read only once, so each corner after the first reads a run-time
+# copy under its own name, in the flow's views folder.
+set macro_views {fakeram7_64x256 fakeram_256x128}
+foreach corner $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach view $macro_views {
+    if {$corner eq [lindex $timing_corners 0]} {
+      read_liberty {*}$corner_option $lib_dir/$view.lib
+      continue
+    }
+    set handle [open $lib_dir/$view.lib]
+    set text [read $handle]
+    close $handle
+    if {![regsub "^library\\($view\\)" $text "library(${view}_$corner)" text]} {
+      error "libraries: $view.lib does not start with its library name"
+    }
+    file mkdir $::env(FLOW_VIEWS)
+    set copy $::env(FLOW_VIEWS)/${view}_$corner.lib
+    set handle [open $copy w]
+    puts -nonewline $handle $text
+    close $handle
+    read_liberty {*}$corner_option $copy
+  }
+}
 
 # Wire parasitics for estimates
 # The platform leaves M8 and M9 without resistance, which stops drop analysis; the extraction rules' values are
@@ -30,6 +63,9 @@ read_liberty $lib_dir/fakeram_256x128.lib
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Extraction rules of routed wires, one set for every corner
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Cells that repair may not add
 set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDFL*}

@@ -151,7 +151,7 @@ proc build_level {net pins bin_size cell prefix} {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
     set buffer [odb::dbInst_create $block [$db findMaster $cell] "${prefix}_$index"]
-    set output [odb::dbNet_create $block "${prefix}_$index"]
+    set output [odb::dbNet_create $block "${prefix}_net_$index"]
     foreach member $members {
       set iterm [lindex $member 0]
       $iterm disconnect

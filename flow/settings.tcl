@@ -123,7 +123,8 @@ set route_hold_margin     5
 # ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
-# Every gap in the rows is filled, so that wells and implants run through.
-# Fill cells carry only the supply rails, so they go in after routing.
-set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every gap in the rows is filled with cells of the neighbours' threshold
+# flavour, so that wells and implants run through. Fill cells carry only the
+# supply rails, so they go in after routing.
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set finish_corners        {SS TT FF}
