@@ -2,9 +2,9 @@
 .. flow_checks_01_faults.rst : flow checks seen failing on planted faults
 .. ---------------------------------------------------------------------------
 
-==========================================
+===============================================
 Run flow_checks_01: planted faults in CI's flow
-==========================================
+===============================================
 
 1. Run
 ======

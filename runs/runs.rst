@@ -12,13 +12,22 @@ marks a figure that the run did not reach.
 
 .. table:: Table 1. Runs
 
-   ==========  ==========  =======  ======  ==================  ========  ========  =========  =========  ======  ==========
-   Run         Commit      LANES    Cells   Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow   DRC     Area (um2)
-   ==========  ==========  =======  ======  ==================  ========  ========  =========  =========  ======  ==========
-   place_01    09fcc90     64       98,482  detailed placement  0.0       0.0       24.1       0.0976     -       28,154
-   place_02    ebdbd16     43       75,851  detailed placement  0.0       0.0       26.8       0.0972     -       25,643
-   ==========  ==========  =======  ======  ==================  ========  ========  =========  =========  ======  ==========
+   ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
+   Run       Commit    LANES  Cells    Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+   ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
+   place_01  09fcc90   64     98,482   detailed placement  0.0       0.0       24.1       0.0976    -    28,154
+   place_02  ebdbd16   43     75,851   detailed placement  0.0       0.0       26.8       0.0972    -    25,643
+   route_01  09fcc90+  64     105,791  global route        0.0       0.0       6.2 (FF)   0         16   28,771
+   route_02  ebdbd16+  43     83,713   sign-off            100.6     0.0       6.8 (FF)   0         0    26,241
+   route_03  b07252a   43     83,651   sign-off            129.9     0.0       1.9 (FF)   0         0    26,263
+   ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
-Cells are the placed components (cells, taps and buffers). Overflow is
-global placement's final overflow until a run reaches global routing, and
-the routing overflow from then on. Area is the standard-cell area.
+Cells are the placed components (cells, taps and buffers, before fill).
+Overflow is global placement's final overflow until a run reaches global
+routing, and the routing overflow from then on. DRC is the detailed router's
+violation count. WNS is the flow's worst slack at placement and sign-off's
+worst setup slack at SS for the routed runs, and hold is the worst hold slack
+at the corner given. Area is the standard-cell area at placement and the
+flow's design area, macros included, for the routed runs. A commit with a +
+had the run's changes in its working tree, and they landed in the next
+commit.
