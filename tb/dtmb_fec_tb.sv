@@ -229,6 +229,7 @@ module dtmb_fec_tb;
   longint        last_take_cycle;
 
   // Receiver
+  logic          power_up_done;
   ready_mode_t   ready_mode;
   int            stall_percent;
   compare_mode_t compare_mode;
@@ -441,7 +442,8 @@ module dtmb_fec_tb;
       packet_beat = 0;
     end
 
-    if (ts_tvalid === 1'b1 && ts_tready === 1'b1) begin
+    // Beats before the power-up reset is released come from the start state, so none of them counts
+    if (power_up_done && ts_tvalid === 1'b1 && ts_tready === 1'b1) begin
       progress_cycle <= core_cycle;
       beats_received = beats_received + 1;
       if (packet_beat == 0) begin
@@ -599,7 +601,8 @@ module dtmb_fec_tb;
     rst_core_n = 1'b0;
     rst_reg_n  = 1'b0;
     repeat (16) @(negedge clk_core);
-    rst_core_n = 1'b1;
+    rst_core_n    = 1'b1;
+    power_up_done = 1'b1;
     repeat (3) @(negedge clk_reg);
     rst_reg_n = 1'b1;
 
@@ -841,13 +844,13 @@ module dtmb_fec_tb;
 
   // In scan_mode the synchronized core reset follows rst_core_n directly, so llr_ready falls on the first
   // rising edge. scan_mode drops again once the synchronizer holds the reset, so the release takes the
-  // usual path.
+  // usual path. scan_en stays low, as in a capture cycle, because in the netlist it turns every flip-flop
+  // into a shift stage and llr_ready would then show the chain instead of the reset.
   task automatic shift_mode_reset();
     @(negedge clk_core);
     if (llr_ready !== 1'b1) begin
       report("shift mode: llr_ready low with the block idle before the test");
     end
-    scan_en   = 1'b1;
     scan_mode = 1'b1;
     core_reset_edge(1'b0);
     @(posedge clk_core);
@@ -857,7 +860,6 @@ module dtmb_fec_tb;
     end
     repeat (2) @(negedge clk_core);
     scan_mode = 1'b0;
-    scan_en   = 1'b0;
     repeat (2) @(negedge clk_core);
     core_reset_edge(1'b1);
     repeat (8) @(negedge clk_core);
@@ -1409,6 +1411,7 @@ module dtmb_fec_tb;
     feed_gap_percent = 0;
     beats_taken      = 0;
     last_take_cycle  = 0;
+    power_up_done    = 1'b0;
     ready_mode       = READY_ALWAYS;
     stall_percent    = 0;
     compare_mode     = COMPARE_OFF;
