@@ -26,12 +26,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 
-# M7 straps only join M6 to the mesh, at a wide pitch, since M7 also carries signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
+# M7 straps join M6 to the mesh. M7 also carries signals, so they take a
+# tenth of its tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 
 # Mesh and block pins
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# At 21.6 um the grid left 3.8 % of static drop (run route_03), so the pitch
+# from M7 up is halved. Every second strap stays where the bumps land.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

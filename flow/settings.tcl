@@ -118,7 +118,7 @@ set clock_hold_margin     10
 set route_corners         {SS FF}
 set route_adjustment      0.25
 set route_setup_margin    5
-set route_hold_margin     5
+set route_hold_margin     10
 
 # ---------------------------------------------------------------------------
 # Finishing
