@@ -822,3 +822,27 @@ and the run that will give each.
    static IR drop                               sign-off of the frozen design and of the ECO
    timing at the macro pins                     sign-off, an estimate on the typical-only views
    ============================================ ==================================================
+
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit 14b595f. Synthesis of the frozen RTL gives
+61,047 cells at LANES = 43. Table 17 gives the frozen outline, which comes
+from 48 % utilization (standard cells after scan insertion plus macros, over
+the core) with an aspect ratio of at most 1.3 (section 9.1).
+
+.. table:: Table 17. Frozen outline
+
+   ======================  ===========================================
+   Figure                  Value
+   ======================  ===========================================
+   Core                    235.872 um x 218.160 um, 51,458 um2
+   Die                     240.192 um x 222.480 um, 53,438 um2
+   Utilization at start    48.0 %
+   Aspect ratio            1.08
+   ======================  ===========================================
+
+Later changes to the RTL need a reason from a report, a review finding or a
+failing test, given in the commit message. Changes to the testbench, the
+cases and the layout scripts go on.
