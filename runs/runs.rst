@@ -19,12 +19,15 @@ marks a figure that the run did not reach.
    place_02  ebdbd16   43     75,851   detailed placement  0.0       0.0       26.8       0.0972    -    25,643
    route_01  09fcc90+  64     105,791  global route        0.0       0.0       6.2 (FF)   0         16   28,771
    route_02  ebdbd16+  43     83,713   sign-off            100.6     0.0       6.8 (FF)   0         0    26,241
-   route_03  b07252a   43     83,651   sign-off            129.9     0.0       1.9 (FF)   0         0    26,263
+   route_03  b07252a   43     83,651   sign-off            129.9     0.0       1.9 (FF)   77 cells  0    26,263
+   final_01  9dd690f   43     83,438   sign-off            103.0     0.0       4.1 (FF)   69 cells  0    26,172
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
 Overflow is global placement's final overflow until a run reaches global
-routing, and the routing overflow from then on. DRC is the detailed router's
+routing, and from then on the routing overflow, given for route_03 and
+final_01 as the global-routing cells over capacity by one track in the
+congestion report. DRC is the detailed router's
 violation count. WNS is the flow's worst slack at placement and sign-off's
 worst setup slack at SS for the routed runs, and hold is the worst hold slack
 at the corner given. Area is the standard-cell area at placement and the

@@ -1,0 +1,15 @@
+name,figure,value
+dtmb_fec,bench_cycles_per_codeword,33942
+dtmb_fec,cell_area_um2,11308.6
+dtmb_fec,core_area_um2,51457.8
+dtmb_fec,die_area_um2,53437.9
+dtmb_fec,excepted_endpoints,2426
+dtmb_fec,exceptions,10
+dtmb_fec,hold_slack_ns,0.004114
+dtmb_fec,max_delays_ns,0.909
+dtmb_fec,period_ns,0.909
+dtmb_fec,power_mw,112.842
+dtmb_fec,setup_slack_ns,0.103006
+dtmb_fec,synth_cells,61037
+dtmb_fec,timed_endpoints,76030
+dtmb_fec,wire_length_um,866983
