@@ -21,6 +21,7 @@ marks a figure that the run did not reach.
    route_02  ebdbd16+  43     83,713   sign-off            100.6     0.0       6.8 (FF)   0         0    26,241
    route_03  b07252a   43     83,651   sign-off            129.9     0.0       1.9 (FF)   77 cells  0    26,263
    final_01  9dd690f   43     83,438   sign-off            103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   final_02  f0fbdab   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
