@@ -98,3 +98,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 50000
+
+# Outline fixed at RTL freeze: 240.192 x 222.480 um die, 48 % utilization, aspect 1.08
+[[goal]]
+figure = "die_area_um2"
+max = 53438
