@@ -44,14 +44,22 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-source $platform_dir/setRC.tcl
+# The kit-update ECO names its own layer RC and extraction rules.
+set layer_rc $platform_dir/setRC.tcl
+set rules    $platform_dir/rcx_patterns.rules
+if {[info exists ::env(CHECK_KIT)]} {
+  set layer_rc $::env(CHECK_KIT)/setRC.tcl
+  set rules    $::env(CHECK_KIT)/rcx_patterns.rules
+}
+puts "check_passthrough: layer RC $layer_rc, extraction rules $rules"
+source $layer_rc
 set ::clock_tree_built $routed
 read_sdc constraints/dtmb_fec_func.sdc
 if {$routed} {
   # The one set of rules serves both corners. Each corner reads the written
   # SPEF, so that both are timed on the same parasitics.
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $::env(CHECK_SPEF)
   read_spef -corner ss $::env(CHECK_SPEF)
   read_spef -corner ff $::env(CHECK_SPEF)

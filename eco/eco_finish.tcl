@@ -1,0 +1,32 @@
+# ---------------------------------------------------------------------------
+# eco_finish.tcl : fill, final database, DEF and netlist of the ECO
+# ---------------------------------------------------------------------------
+
+source flow/settings.tcl
+source eco/eco_settings.tcl
+set timing_corners $eco_finish_corners
+source eco/eco_libraries.tcl
+set_thread_count $threads
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc constraints/dtmb_fec_flow.sdc
+
+# Fill
+filler_placement $fill_cells
+check_placement
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Timing on extracted wires, at every corner
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/stage_reports.tcl
+check_endpoints
+report_stage eco_finish
+
+# Final views
+set final [file dirname $::env(FLOW_OUTPUT)]
+write_db $::env(FLOW_OUTPUT)
+write_def $final/$top_module.def
+write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $final/$top_module.v
