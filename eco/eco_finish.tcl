@@ -20,7 +20,9 @@ foreach net {VDD VSS} {
 }
 
 # Timing on extracted wires, at every corner
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $::env(FLOW_REPORTS)/eco_finish.spef
+read_spef $::env(FLOW_REPORTS)/eco_finish.spef
 source flow/stage_reports.tcl
 check_endpoints
 report_stage eco_finish

@@ -10,7 +10,6 @@ source $kit_update/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set extraction_rules $kit_update/rcx_patterns.rules
-set_extraction_rules_file $extraction_rules
 
 # Banned cells
 set handle [open $kit_update/dont_use.txt]

@@ -21,6 +21,7 @@ set reports $::env(FLOW_REPORTS)
 # Frozen state
 # ---------------------------------------------------------------------------
 record_frozen_state $block
+
 remove_fillers
 set frozen_area [cell_area $block]
 

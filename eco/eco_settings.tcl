@@ -17,9 +17,11 @@ set eco_max_displacement {20 4}
 # ---------------------------------------------------------------------------
 # Repair at global route
 # ---------------------------------------------------------------------------
-# Setup at SS and hold at FF, with the updated layer RC.
+# Setup at SS and hold at FF, with the updated layer RC. The worst paths
+# lost about 25 ps from global to detailed routes in the first ECO runs, so
+# the setup margin is kept larger than the flow's.
 set eco_corners      {SS FF}
-set eco_setup_margin 10
+set eco_setup_margin 30
 set eco_hold_margin  15
 
 # ---------------------------------------------------------------------------
@@ -27,6 +29,14 @@ set eco_hold_margin  15
 # ---------------------------------------------------------------------------
 # Detailed routing is called again while markers remain, up to this count.
 set eco_route_calls 3
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+# Sign-off extracts each net within about 6 ps of hold of the flow's own
+# extraction, so the hold margin on routed wires is 10 ps plus that.
+set eco_routed_setup_margin 30
+set eco_routed_hold_margin  16
 
 # ---------------------------------------------------------------------------
 # Finishing
