@@ -12,10 +12,6 @@ set route_messages  [concat $corner_messages DRT-9890]
 # the estimate by which the stage is judged; the routed stages extract.
 set map_messages [concat $corner_messages STA-9774]
 
-# laypnr's estimates on global routes can foretell extraction with the
-# updated rules, which the ECO's repair at global route relies on.
-set_extraction_rules_file $::env(KIT_UPDATE)/rcx_patterns.rules
-
 switch $::env(FLOW_STAGE) {
   eco_map       { check_run -allow $map_messages {placement power_grid clocked} }
   eco_route     { check_run -allow $route_messages {placement power_grid routed route_violations antennas clocked} }
