@@ -11,6 +11,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set extraction_rules $kit_update/rcx_patterns.rules
 
+# Estimates from the updated rules, where the make include names a way
+if {[info exists ::env(ECO_ESTIMATES)]} {
+  source $::env(ECO_ESTIMATES)
+}
+
 # Banned cells
 set handle [open $kit_update/dont_use.txt]
 set banned_patterns [string trim [read $handle]]
