@@ -33,6 +33,7 @@ CAPACITANCE_SCALE = {
     "M7": 1.05,
 }
 CORNERS = ("SS", "TT", "FF")
+THREADS = 2
 
 
 class KitError(Exception):
@@ -73,13 +74,16 @@ def lef_file(platform, flavour):
 
 @functools.cache
 def liberty_cells(path):
-    # zcat and grep in a pipe read the 120 MB of Liberty several times faster than Python's gzip
-    command = f"zcat -f '{path}' | grep -E '^[[:space:]]*cell[[:space:]]*\\('"
-    lines = subprocess.run(command, shell=True, capture_output=True, text=True).stdout
-    return set(re.findall(r"cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", lines))
+    # zcat and grep in a pipe read the 120 MB of Liberty several times faster than Python's gzip. The pipe runs
+    # with pipefail, so that a truncated file fails instead of giving fewer names.
+    command = f"set -o pipefail; zcat -f '{path}' | grep -E '^[[:space:]]*cell[[:space:]]*\\('"
+    result = subprocess.run(["bash", "-c", command], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise KitError(f"{path}: unreadable ({result.stderr.strip() or 'no cell group'})")
+    return set(re.findall(r"cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", result.stdout))
 
 
-def read_liberty_names(paths, threads=4):
+def read_liberty_names(paths, threads):
     with ThreadPoolExecutor(threads) as pool:
         list(pool.map(liberty_cells, paths))
 
@@ -88,34 +92,35 @@ def lef_cells(path):
     return set(re.findall(r"^MACRO\s+(\S+)", read_text(path), re.M))
 
 
-def installed_cells(platform):
-    """Cell names of each flavour, from the Liberty of every corner and from the LEF."""
-    read_liberty_names(sorted((platform / "lib" / "NLDM").glob("*.lib*")))
+def installed_cells(platform, corners, threads):
+    """Cell names of each flavour, from the Liberty of each corner and from the LEF."""
+    files = {(flavour, corner): liberty_files(platform, flavour, corner) for flavour in FLAVOURS for corner in corners}
+    for (flavour, corner), paths in files.items():
+        if not paths:
+            raise KitError(f"no {FLAVOURS[flavour]} {corner} Liberty in {platform}/lib/NLDM")
+    read_liberty_names([path for paths in files.values() for path in paths], threads)
     found = {}
     for flavour in FLAVOURS:
-        views = {}
-        for corner in CORNERS:
-            files = liberty_files(platform, flavour, corner)
-            if not files:
-                raise KitError(f"no {FLAVOURS[flavour]} {corner} Liberty in {platform}/lib/NLDM")
-            views[corner] = set().union(*(liberty_cells(path) for path in files))
+        views = {corner: set().union(*(liberty_cells(path) for path in files[flavour, corner])) for corner in corners}
         views["LEF"] = lef_cells(lef_file(platform, flavour))
         found[flavour] = views
     return found
 
 
-def all_installed_names(platform):
+def all_installed_names(platform, threads=THREADS):
+    paths = sorted((platform / "lib" / "NLDM").glob("*.lib*"))
+    read_liberty_names(paths, threads)
     names = set()
-    for path in (platform / "lib" / "NLDM").glob("*.lib*"):
+    for path in paths:
         names |= liberty_cells(path)
     for path in (platform / "lef").glob("*.lef"):
         names |= lef_cells(path)
     return names
 
 
-def banned_cells(platform, report=print):
-    """Exact names of the banned cells, checked for every flavour, corner and LEF."""
-    found = installed_cells(platform)
+def banned_cells(platform, report=print, corners=CORNERS, threads=THREADS):
+    """Exact names of the banned cells, checked for every flavour, each corner and the LEF."""
+    found = installed_cells(platform, corners, threads)
     banned = set()
     bases_of_flavour = {}
     for flavour, views in found.items():
@@ -140,7 +145,7 @@ def banned_cells(platform, report=print):
         banned |= reference
         report(f"  {flavour:<3} {len(reference):3d} cells "
                f"({sum(base.endswith(BANNED_SIZE) for base in bases)} {BANNED_SIZE}, "
-               f"{len(bases & set(BANNED_BASES))} XOR2/XNOR2)")
+               f"{len(bases & set(BANNED_BASES))} XOR2/XNOR2), alike in the LEF and the {', '.join(corners)} Liberty")
     first = bases_of_flavour["R"]
     for flavour, bases in bases_of_flavour.items():
         if bases != first:
@@ -191,6 +196,9 @@ def scale_layer_rc(source, target, changes):
     missing = sorted(set(CAPACITANCE_SCALE) - seen)
     if missing:
         raise KitError(f"{source}: no set_layer_rc capacitance for {missing}")
+    for kind in ("-signal", "-clock"):
+        if f"wire {kind}" not in changes:
+            raise KitError(f"{source}: no set_wire_rc {kind} capacitance")
     target.write_text("\n".join(lines) + "\n")
 
 
@@ -216,7 +224,7 @@ def routing_layers(platform):
     return layers, width
 
 
-TABLE_HEADER = re.compile(r"^Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\b")
+TABLE_HEADER = re.compile(r"^Metal\s+(\d+)\s+(RESOVER|OVER|UNDER|DIAGUNDER|OVERUNDER)\b\s*(\S*)")
 DIST_HEADER = re.compile(r"^DIST\s+count\s+\d+\s+width\s+(\S+)")
 
 
@@ -232,6 +240,7 @@ def scale_rules(source, target, platform, changes):
     output = []
     metal = None
     kind = None
+    over_substrate = False
     in_table = False
     for line in lines:
         header = TABLE_HEADER.match(line)
@@ -239,6 +248,7 @@ def scale_rules(source, target, platform, changes):
         if header:
             metal = int(header.group(1))
             kind = header.group(2)
+            over_substrate = kind == "OVER" and header.group(3) == "0"
         elif dist:
             in_table = True
             name = layers[metal - 1]
@@ -253,23 +263,63 @@ def scale_rules(source, target, platform, changes):
             # Columns: spacing, coupling capacitance, fringe capacitance, resistance
             fields = line.split()
             factor = scale_of_level[metal]
+            name = layers[metal - 1]
+            old = float(fields[1]) + float(fields[2])
             for column in (1, 2):
                 value = float(fields[column])
                 if value != 0.0:
-                    changes[layers[metal - 1]]["values"] += 1
+                    changes[name]["values"] += 1
                 fields[column] = f"{value * factor:.6g}"
+            # The first row over the substrate (minimum spacing) stands for the layer in the printout.
+            if over_substrate and "rules" not in changes[name]:
+                changes[name]["rules"] = (old, float(fields[1]) + float(fields[2]))
             line = " ".join(fields)
         output.append(line)
 
     for name in CAPACITANCE_SCALE:
         if changes[name]["tables"] == 0 or changes[name]["values"] == 0:
             raise KitError(f"{source}: no capacitance table for {name} (Metal {level[name]})")
+        if "rules" not in changes[name]:
+            raise KitError(f"{source}: no table of {name} over the substrate (Metal {level[name]} OVER 0)")
     target.write_text("\n".join(output) + "\n")
 
 
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
+OUTPUTS = ("banned_cells.txt", "dont_use.txt", "setRC.tcl", "rcx_patterns.rules")
+
+
+def update(platform, out, report):
+    report("Banned cells")
+    banned = banned_cells(platform, report)
+    patterns = dont_use_patterns()
+    matched = {name for name in all_installed_names(platform)
+               if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+    if matched != set(banned):
+        raise KitError(f"dont-use patterns match {sorted(matched ^ set(banned))} beyond the banned list")
+    (out / "banned_cells.txt").write_text("\n".join(banned) + "\n")
+    (out / "dont_use.txt").write_text(" ".join(patterns) + "\n")
+    report(f"  total {len(banned)} cells, {len(patterns)} dont-use patterns")
+
+    changes = {layer: {"tables": 0, "values": 0} for layer in CAPACITANCE_SCALE}
+    scale_layer_rc(platform / "setRC.tcl", out / "setRC.tcl", changes)
+    scale_rules(platform / "rcx_patterns.rules", out / "rcx_patterns.rules", platform, changes)
+
+    report("Wire capacitance (rules: coupling plus fringe at minimum spacing over the substrate)")
+    report(f"  {'layer':<12} {'factor':>6} {'layer RC before':>16} {'after':>12} {'rules before':>13} {'after':>12} "
+           f"{'rule tables':>12} {'rule values':>12}")
+    for layer, change in changes.items():
+        old, new = change["layer_rc"]
+        factor = CAPACITANCE_SCALE.get(layer, new / old if old else 1.0)
+        rules_old, rules_new = (f"{value:.6g}" for value in change["rules"]) if "rules" in change else ("-", "-")
+        tables = change.get("tables", "-")
+        values = change.get("values", "-")
+        report(f"  {layer:<12} {factor:6.2f} {old:16.6g} {new:12.6g} {rules_old:>13} {rules_new:>12} "
+               f"{tables!s:>12} {values!s:>12}")
+    report(f"Written to {out}: {' '.join(OUTPUTS)} kit_update.log")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive the kit update's views from the installed ASAP7 platform.")
     parser.add_argument("--platform", type=Path,
@@ -278,35 +328,24 @@ def main():
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
+    lines = []
+
+    def report(text):
+        print(text)
+        lines.append(text)
+
+    status = 0
     try:
-        print("Banned cells")
-        banned = banned_cells(args.platform)
-        patterns = dont_use_patterns()
-        matched = {name for name in all_installed_names(args.platform)
-                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
-        if matched != set(banned):
-            raise KitError(f"dont-use patterns match {sorted(matched ^ set(banned))} beyond the banned list")
-        (args.out / "banned_cells.txt").write_text("\n".join(banned) + "\n")
-        (args.out / "dont_use.txt").write_text(" ".join(patterns) + "\n")
-        print(f"  total {len(banned)} cells, {len(patterns)} dont-use patterns")
-
-        changes = {layer: {"tables": 0, "values": 0} for layer in CAPACITANCE_SCALE}
-        scale_layer_rc(args.platform / "setRC.tcl", args.out / "setRC.tcl", changes)
-        scale_rules(args.platform / "rcx_patterns.rules", args.out / "rcx_patterns.rules", args.platform, changes)
+        update(args.platform, args.out, report)
     except (KitError, OSError) as error:
-        print(f"kit_update: {error}", file=sys.stderr)
-        return 1
-
-    print("Wire capacitance")
-    print(f"  {'layer':<12} {'factor':>6} {'layer RC before':>16} {'after':>12} {'rule tables':>12} {'rule values':>12}")
-    for layer, change in changes.items():
-        old, new = change["layer_rc"]
-        factor = CAPACITANCE_SCALE.get(layer, new / old if old else 1.0)
-        tables = change.get("tables", "-")
-        values = change.get("values", "-")
-        print(f"  {layer:<12} {factor:6.2f} {old:16.6g} {new:12.6g} {tables!s:>12} {values!s:>12}")
-    print(f"Written to {args.out}: banned_cells.txt dont_use.txt setRC.tcl rcx_patterns.rules")
-    return 0
+        print(f"kit_update: FAIL, {error}", file=sys.stderr)
+        lines.append(f"kit_update: FAIL, {error}")
+        # Views of an earlier run are removed, so that no stale view is taken for this kit.
+        for name in OUTPUTS:
+            (args.out / name).unlink(missing_ok=True)
+        status = 1
+    (args.out / "kit_update.log").write_text("\n".join(lines) + "\n")
+    return status
 
 
 if __name__ == "__main__":

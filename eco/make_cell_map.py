@@ -4,12 +4,16 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import functools
 import gzip
+import io
 import itertools
+import operator
 import os
 import re
 import sys
 from bisect import bisect_right
+from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -27,11 +31,21 @@ UPSTREAM_DRIVER = "INVx1"
 # ---------------------------------------------------------------------------
 # Liberty
 # ---------------------------------------------------------------------------
-@dataclass
 class Table:
-    slew_index: list
-    load_index: list
-    values: list
+    """One NLDM table, slew first. The values are read from their text when first used."""
+
+    def __init__(self, slew_index, load_index, text, transposed):
+        self.slew_index = slew_index
+        self.load_index = load_index
+        self.text = text
+        self.transposed = transposed
+
+    @functools.cached_property
+    def values(self):
+        values = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", self.text)]
+        if self.transposed:
+            values = [list(column) for column in zip(*values)]
+        return values
 
     def at(self, slew, load):
         return interpolate(self.slew_index, self.load_index, self.values, slew, load)
@@ -80,21 +94,46 @@ SIMPLE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;?\s*$")
 COMPLEX = re.compile(r"^\s*(index_1|index_2)\s*\(\s*\"([^\"]*)\"\s*\)\s*;")
 
 
-def read_liberty(path, cells):
-    """Areas, pins, functions and delay tables of the combinational cells of one Liberty file."""
+CELL_GROUP = re.compile(r"cell[ \t]*\(([^)]*)\)[ \t]*\{")
+
+
+def liberty_text(path, names=None):
+    """The library header and the cells in names, or the whole file."""
     opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as stream:
+        text = stream.read()
+    if names is None:
+        return text
+    starts = []
+    for match in CELL_GROUP.finditer(text):
+        line_start = text.rfind("\n", 0, match.start()) + 1
+        if not text[line_start:match.start()].strip():
+            starts.append((line_start, match.group(1).strip().strip('"')))
+    if not starts:
+        return text
+    parts = [text[:starts[0][0]]]
+    for (start, name), (end, _) in zip(starts, starts[1:] + [(len(text), None)]):
+        if name in names:
+            parts.append(text[start:end])
+    return "".join(parts)
+
+
+def read_liberty(path, cells, names=None):
+    """Areas, pins, functions and delay tables of the combinational cells of one Liberty file."""
     templates = {}
     stack = []
     cell = pin = related = table = None
     collecting = None
-    with opener(path, "rt") as stream:
+    with io.StringIO(liberty_text(path, names)) as stream:
         for line in stream:
             if collecting is not None:
                 collecting.append(line)
                 if ");" in line:
-                    rows = re.findall(r"\"([^\"]*)\"", "".join(collecting))
-                    table["values"] = [numbers(row) for row in rows]
+                    table["values"] = "".join(collecting)
                     collecting = None
+                continue
+            # Table rows outside a delay table match no pattern below, so they are skipped at once for speed.
+            if line.lstrip()[:1] in ('"', ")"):
                 continue
             group = GROUP.match(line)
             if group:
@@ -151,7 +190,7 @@ def read_liberty(path, cells):
             elif table is not None and re.match(r"^\s*values\s*\(", line):
                 collecting = [line]
                 if ");" in line:
-                    table["values"] = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", line)]
+                    table["values"] = line
                     collecting = None
 
 
@@ -159,12 +198,11 @@ def finish_table(cell, related, table, templates):
     template = templates.get(table["template"], {})
     index_1 = table.get("index_1", template.get("index_1"))
     index_2 = table.get("index_2", template.get("index_2", [0.0]))
-    values = table["values"]
-    if template.get("variables", ["input_net_transition"])[0] != "input_net_transition":
+    transposed = template.get("variables", ["input_net_transition"])[0] != "input_net_transition"
+    if transposed:
         index_1, index_2 = index_2, index_1
-        values = [list(column) for column in zip(*values)]
     target = cell.delay if table["kind"].startswith("cell_") else cell.transition
-    target.setdefault(related, []).append(Table(index_1, index_2, values))
+    target.setdefault(related, []).append(Table(index_1, index_2, table["values"], transposed))
 
 
 # ---------------------------------------------------------------------------
@@ -254,7 +292,7 @@ def signatures(truth, count):
 
 def matches(truth, count, cell):
     """Every map of variables to cell inputs under which the cell computes truth."""
-    if len(cell.inputs) != count or bin(truth).count("1") != bin(cell.truth).count("1"):
+    if len(cell.inputs) != count or truth.bit_count() != cell.truth.bit_count():
         return
     wanted = signatures(truth, count)
     offered = signatures(cell.truth, count)
@@ -263,28 +301,74 @@ def matches(truth, count, cell):
     groups = sorted(set(wanted))
     variables = [[variable for variable in range(count) if wanted[variable] == label] for label in groups]
     pins = [[pin for pin in range(count) if offered[pin] == label] for label in groups]
-    for choice in itertools.product(*(itertools.permutations(group) for group in pins)):
-        order = [0] * count
-        for group, chosen in zip(variables, choice):
-            for variable, pin in zip(group, chosen):
-                order[variable] = pin
-        if permuted(cell.truth, count, order) == truth:
+    slots = [(variable, group) for group_variables, group in zip(variables, pins) for variable in group_variables]
+    tables = [variable_table(position, count) for position in range(count)]
+    order = [0] * count
+    used = [False] * count
+
+    # Pins are tried group by group in ascending order, as itertools.product over the permutations of each
+    # group would, so that the maps come out in the order that the first match and ties in pin assignment
+    # rely on. A branch is cut as soon as a cofactor over the variables placed so far holds another count of
+    # ones than the cell's. With every variable placed, each cofactor is one minterm, so the last test is
+    # equality of the functions.
+    def split(truth_parts, cell_parts, truth_high, cell_high):
+        new_truth_parts = []
+        new_cell_parts = []
+        for truth_part, cell_part in zip(truth_parts, cell_parts):
+            for truth_half, cell_half in ((truth_part & ~truth_high, cell_part & ~cell_high),
+                                          (truth_part & truth_high, cell_part & cell_high)):
+                ones = truth_half.bit_count()
+                if ones != cell_half.bit_count():
+                    return None
+                if ones:
+                    new_truth_parts.append(truth_half)
+                    new_cell_parts.append(cell_half)
+        return new_truth_parts, new_cell_parts
+
+    def extend(depth, truth_parts, cell_parts):
+        if depth == count:
             yield tuple(order)
+            return
+        variable, group = slots[depth]
+        for pin in group:
+            if used[pin]:
+                continue
+            parts = split(truth_parts, cell_parts, tables[variable], tables[pin])
+            if parts is None:
+                continue
+            used[pin] = True
+            order[variable] = pin
+            yield from extend(depth + 1, *parts)
+            used[pin] = False
+
+    yield from extend(0, [truth], [cell.truth])
 
 
 def match(truth, count, cell):
     return next(matches(truth, count, cell), None)
 
 
+ALL_MATCHES = {}
+
+
+def all_matches(truth, count, cell):
+    key = (truth, count, cell.name)
+    if key not in ALL_MATCHES:
+        ALL_MATCHES[key] = list(matches(truth, count, cell))
+    return ALL_MATCHES[key]
+
+
 # ---------------------------------------------------------------------------
 # Library
 # ---------------------------------------------------------------------------
-def load_library(platform, flavour):
+def load_library(platform, flavour, bases=None):
+    """Usable combinational cells of one flavour at SS by base name, all of them or those in bases."""
     cells = {}
     library = kit_update.FLAVOURS[flavour]
+    names = None if bases is None else {f"{base}{kit_update.CELL_SUFFIX}{flavour}" for base in bases}
     for group in LIBRARY_GROUPS:
         for path in sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_{group}_{library}_SS_nldm_*.lib*")):
-            read_liberty(path, cells)
+            read_liberty(path, cells, names)
     usable = {}
     for name, cell in cells.items():
         if cell.sequential or len(cell.outputs) != 1 or not cell.inputs:
@@ -327,7 +411,29 @@ class Stage:
 
     def variants(self):
         return [Stage(self.cell, self.net, self.truth, self.signals, order)
-                for order in matches(self.truth, len(self.signals), self.cell)]
+                for order in all_matches(self.truth, len(self.signals), self.cell)]
+
+
+def minterm_offsets(positions):
+    """Minterm of each value of the variables at positions, in the order of those values."""
+    offsets = [0]
+    for position in positions:
+        offsets += [offset | 1 << position for offset in offsets]
+    return offsets
+
+
+COLUMN_READERS = {}
+
+
+def column_reader(count, chosen):
+    """Reads a truth table as text, reordered so that each value of the remaining variables is one column."""
+    key = (count, chosen)
+    if key not in COLUMN_READERS:
+        rest = [index for index in range(count) if index not in chosen]
+        bound = minterm_offsets(chosen)
+        order = [base + offset for base in minterm_offsets(rest) for offset in bound]
+        COLUMN_READERS[key] = (rest, operator.itemgetter(*order))
+    return COLUMN_READERS[key]
 
 
 def bound_sets(truth, signals, originals):
@@ -335,19 +441,14 @@ def bound_sets(truth, signals, originals):
     count = len(signals)
     found = []
     positions = [index for index, signal in enumerate(signals) if signal in originals]
+    bits = format(truth, f"0{1 << count}b")[::-1]
     for size in range(2, len(positions) + 1):
+        width = 1 << size
+        full = (1 << width) - 1
         for chosen in itertools.combinations(positions, size):
-            rest = [index for index in range(count) if index not in chosen]
-            columns = []
-            for rest_minterm in range(1 << len(rest)):
-                base = sum(1 << rest[bit] for bit in range(len(rest)) if rest_minterm >> bit & 1)
-                column = 0
-                for bound_minterm in range(1 << size):
-                    minterm = base | sum(1 << chosen[bit] for bit in range(size) if bound_minterm >> bit & 1)
-                    if truth >> minterm & 1:
-                        column |= 1 << bound_minterm
-                columns.append(column)
-            full = (1 << (1 << size)) - 1
+            rest, reader = column_reader(count, chosen)
+            reordered = "".join(reader(bits))
+            columns = [int(reordered[start:start + width][::-1], 2) for start in range(0, len(reordered), width)]
             varying = {column for column in columns if column not in (0, full)}
             if len(varying) == 1 or (len(varying) == 2 and len({column ^ full for column in varying} & varying) == 2):
                 found.append((chosen, rest, min(varying), columns))
@@ -486,14 +587,21 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("eco/cell_map.tsv"))
     args = parser.parse_args()
 
-    banned_names = kit_update.banned_cells(args.platform, report=lambda text: None)
+    # The banned names are read from the SS Liberty and the LEF in the background while the R library is
+    # parsed. The other corners are left to kit_update.py, which checks them all.
+    try:
+        with ThreadPoolExecutor(1) as pool:
+            names_job = pool.submit(kit_update.banned_cells, args.platform, lambda text: None, ("SS",), 1)
+            reference = load_library(args.platform, "R")
+            banned_names = names_job.result()
+    except (kit_update.KitError, OSError) as error:
+        print(f"make_cell_map: {error}", file=sys.stderr)
+        return 1
     banned_bases = sorted({kit_update.split_name(name)[0] for name in banned_names})
-    libraries = {flavour: load_library(args.platform, flavour) for flavour in kit_update.FLAVOURS}
-    allowed = {flavour: {base: cell for base, cell in library.items() if base not in banned_bases}
-               for flavour, library in libraries.items()}
-    reference = libraries["R"]
+    allowed_reference = {base: cell for base, cell in reference.items() if base not in banned_bases}
 
-    rows = []
+    # Replacement of each banned function, chosen on R
+    choices = []
     failures = []
     for base in banned_bases:
         banned = reference.get(base)
@@ -501,8 +609,7 @@ def main():
             failures.append(f"{base}: no function in the R Liberty")
             continue
         count = len(banned.inputs)
-        output = banned.outputs[0]
-        size = smallest(allowed["R"], banned.truth, count)
+        size = smallest(allowed_reference, banned.truth, count)
         if size is not None:
             kind = "size"
             cell, order = size
@@ -515,12 +622,12 @@ def main():
         else:
             kind = "decomposition"
             candidates = []
-            search(allowed["R"], banned.truth, list(banned.inputs), list(banned.inputs), [], candidates)
+            search(allowed_reference, banned.truth, list(banned.inputs), list(banned.inputs), [], candidates)
         if not candidates:
             failures.append(f"{base}: no allowed cell or decomposition")
             continue
 
-        library = allowed["R"] | {base: banned}
+        library = allowed_reference | {base: banned}
         if kind == "decomposition":
             candidates = [assign_pins(banned, stages, library) for stages in candidates]
 
@@ -528,7 +635,18 @@ def main():
             delay = added_delay(banned, stages, library)
             return (round(delay, 1), len(stages), sum(stage.cell.area for stage in stages))
 
-        best = min(candidates, key=cost)
+        choices.append((base, kind, min(candidates, key=cost)))
+
+    # Other flavours, only the cells that the map names
+    needed = {UPSTREAM_DRIVER} | set(banned_bases) | {stage.cell.base for _, _, best in choices for stage in best}
+    libraries = {flavour: reference if flavour == "R" else load_library(args.platform, flavour, needed)
+                 for flavour in kit_update.FLAVOURS}
+    allowed = {flavour: {base: cell for base, cell in library.items() if base not in banned_bases}
+               for flavour, library in libraries.items()}
+
+    rows = []
+    for base, kind, best in choices:
+        banned = reference[base]
         added = {}
         for flavour, library in allowed.items():
             for stage in best:
@@ -540,7 +658,7 @@ def main():
                 continue
             added[flavour] = added_delay(libraries[flavour][base], best, library | {base: libraries[flavour][base]})
         area = sum(stage.cell.area for stage in best)
-        rows.append([base, kind, str(len(best)), describe(best, output),
+        rows.append([base, kind, str(len(best)), describe(best, banned.outputs[0]),
                      f"{banned.area:.5f}", f"{area:.5f}"] + [f"{added.get(flavour, 0.0):.1f}" for flavour in kit_update.FLAVOURS])
 
     if failures:

@@ -37,6 +37,13 @@ for flavour in FLAVOURS:
 # ---------------------------------------------------------------------------
 # Instances in the design
 # ---------------------------------------------------------------------------
+# KLayout renames a cell that clashes on a merge with a $N suffix, so the
+# suffix is dropped before a GDS name is compared.
+def structure_name(name):
+    return name.split('$')[0]
+
+
+defined = None
 if design.endswith('.gds'):
     import klayout.db
 
@@ -45,15 +52,20 @@ if design.endswith('.gds'):
         layout.read(design)
     except RuntimeError as error:
         fail('check_banned', f'{design}: {error}')
-    tops = layout.top_cells()
+    # Structures that nothing places are top cells as well, so the design is
+    # the one top cell that places others.
+    tops = [cell for cell in layout.top_cells() if cell.child_cells() > 0]
     if len(tops) != 1:
-        fail('check_banned', f'{design}: {len(tops)} top cells')
+        fail('check_banned', f'{design}: {len(tops)} top cells with placements')
     # Placements of each cell, counted through the whole hierarchy
     placements = collections.Counter()
     iterator = tops[0].begin_instances_rec()
     while not iterator.at_end():
-        placements[layout.cell(iterator.inst_cell().cell_index()).name] += 1
+        placements[structure_name(layout.cell(iterator.inst_cell().cell_index()).name)] += 1
         iterator.next()
+    # A merge that copies a whole library carries structures that no instance
+    # uses, so every structure in the file is checked too.
+    defined = collections.Counter(structure_name(cell.name) for cell in layout.each_cell())
 else:
     try:
         placements = collections.Counter(cell_names(design).values())
@@ -67,8 +79,23 @@ total = sum(count for name, count in placements.items()
 
 if total == 0:
     fail('check_banned', f'{design}: no standard cells')
-for cell, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
-    print(f'{cell:28s} {count:7d}')
-if counts:
-    fail('check_banned', f'{sum(counts.values())} banned instances of {len(counts)} cells, among {total} standard cells')
-print(f'check_banned: PASS, no banned cell among {total} standard cells')
+
+if defined is None:
+    for cell, count in sorted(counts.items(), key=lambda item: (-item[1], item[0])):
+        print(f'{cell:28s} {count:7d}')
+    if counts:
+        fail('check_banned', f'{sum(counts.values())} banned instances of {len(counts)} cells, among {total} standard cells')
+    print(f'check_banned: PASS, no banned cell among {total} standard cells')
+else:
+    structures = sorted(name for name in defined if name in banned)
+    unplaced = [name for name in structures if name not in counts]
+    if structures:
+        print(f'{"cell":28s} {"placed":>7s} {"defined":>8s}')
+    for cell in sorted(structures, key=lambda name: (-counts[name], name)):
+        print(f'{cell:28s} {counts[cell]:7d} {defined[cell]:8d}')
+    print(f'banned placements {sum(counts.values())} of {len(counts)} cells, '
+          f'banned structures defined {len(structures)} ({len(unplaced)} of them not placed), '
+          f'among {total} standard cells and {len(defined)} structures')
+    if counts or structures:
+        fail('check_banned', f'{sum(counts.values())} banned placements and {len(structures)} banned structures')
+    print(f'check_banned: PASS, no banned cell placed or defined among {total} standard cells and {len(defined)} structures')

@@ -34,6 +34,10 @@ step model        python3 model/test_model.py
 step schedule     python3 model/check_schedule.py --lanes "$lanes"
 step generated    sh -c 'python3 model/gen_tables.py && python3 model/schedule.py --lanes '"$lanes"' && python3 model/make_cases.py && git diff --exit-code --stat rtl/generated tests/cases'
 
+# Kit update views, and the banned-cell map against the committed one
+step kit_update   python3 eco/kit_update.py --out "$log_dir/kit_update"
+step cell_map     sh -c 'python3 eco/make_cell_map.py --out '"$log_dir"'/cell_map.tsv && diff -u eco/cell_map.tsv '"$log_dir"'/cell_map.tsv'
+
 # Sign-off on the sources
 step bench        signoff run signoff/dtmb_fec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
