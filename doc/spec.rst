@@ -12,7 +12,11 @@ the neighbouring demapper cluster passes through the block from the south edge
 to the north edge. The chip carries eight instances.
 
 The block is one flat level on ASAP7 at 1.1 GHz, with about 50,000 instances
-and ten single-port SRAM macros. A partition boundary would cut the 889-bit
+and ten single-port SRAM macros. Against that first estimate, synthesis gave
+82,766 cells at 64 lanes (run place_01). At the chosen LANES = 43 the planned
+count is corrected to 61,047 cells after synthesis (run place_02), and the
+routed netlist holds 76,147 standard cells (run final_01). A partition
+boundary would cut the 889-bit
 posterior bus between the macros, the rotator and the lanes, so the block is
 not split. Ports, registers and the behaviour seen at them are given in the
 dtmb_fec interface document, and this specification does not repeat them.

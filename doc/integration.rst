@@ -1,0 +1,561 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : chip integration notes for dtmb_fec
+.. ---------------------------------------------------------------------------
+
+==========================
+dtmb_fec integration notes
+==========================
+
+dtmb_fec is the DTMB forward-error-correction back end of four channels, one
+flat ASAP7 block with ten SRAM macros whose decoder runs at 1.1 GHz. The chip
+carries eight instances, one for each group of four of its 32 channels. Each
+instance takes its channels' LLRs on the west edge, sends transport-stream
+packets and serves its register port on the east edge, and passes the 288-bit
+DRAM write bus of the demapper cluster from its south edge to its north edge.
+The ports and their behaviour are given in the dtmb_fec interface document,
+and the design in the dtmb_fec specification.
+
+The views handed to the chip are built from the routed database of the
+kit-update ECO. The figures in these notes are those of the frozen design,
+each under the run that measured it. The ECO keeps the frozen design's ports,
+pins, pin order and outline (specification, section 13), so sections 1 to 4
+hold for it as they stand. Its timing, power and IR-drop figures come from
+the ECO's sign-off run and join the tables as a further column.
+
+
+1. Outline
+==========
+
+Table 1 gives the outline of one instance.
+
+.. table:: Table 1. Outline
+
+   ==================  ===========================================================
+   Figure              Value
+   ==================  ===========================================================
+   Die (outline)       240.192 um x 222.480 um, 53,438 um2
+   Core                235.872 um x 218.160 um, 2.16 um inside the die on each side
+   Macros              four fakeram7_64x256 and six fakeram_256x128, 14,651 um2
+   Utilization         48.0 % at the start, 50.9 % placed (run final_01)
+   Standard cells      76,147 in the routed netlist (run final_01)
+   Signal layers       M1 to M7, with M1 only inside the cells' pins
+   Supply layers       M8 and M9 mesh, VDD and VSS pins on M9
+   Pins                1,469 signal pins, VDD, VSS
+   ==================  ===========================================================
+
+The die is the block's boundary, and its origin is the south-west corner.
+All coordinates in these notes are taken from that corner.
+
+
+2. Placement of the instances
+=============================
+
+2.1 Orientation and chain
+-------------------------
+
+All instances are placed in R0. pass_out[i] on the north edge stands at the
+same x and on the same layer as pass_in[i] on the south edge. Instances that
+the write bus passes in turn therefore stand in one column at the same x, and
+the bus crosses the gap between two of them as 288 straight wires, the even
+bits on M5 and the odd bits on M7. The demapper cluster drives pass_in of the
+southernmost instance of a chain and takes pass_out of the northernmost.
+Mirroring would move the LLR input off the west edge or turn the bus to run
+north to south, and it would move the supply straps against the bumps that
+the IR figure assumes (section 8).
+
+2.2 Spacing
+-----------
+
+Instances cannot abut. clk_fab, rst_core_n and clk_core enter on the south
+edge, which faces the north edge of the instance below, so the top needs a
+channel between two instances of a column to reach these three pins. Side by
+side, the east pins of one instance (``ts_*``, ``reg_*``, ``scan_*``) would
+meet the west pins (``llr_*``) of the next, and both groups need wires to the
+demapper cluster, the stream mux and the register bus.
+
+The bumps that the IR analysis assumes repeat every 43.2 um for each net. An
+instance whose origin lies a whole number of bump pitches from that of
+another sees the same bumps, so the instance pitch is a multiple of 43.2 um in
+both directions. Table 2 gives the smallest pitches. Any other placement needs
+an IR analysis of the top with the real bump positions.
+
+.. table:: Table 2. Instance pitch
+
+   ===========  ========  ============  ==========================
+   Direction    Pitch     Bump pitches  Channel between instances
+   ===========  ========  ============  ==========================
+   y (column)   259.2 um  6             36.72 um
+   x (row)      259.2 um  6             19.01 um
+   x (row)      302.4 um  7             62.21 um
+   ===========  ========  ============  ==========================
+
+The channel between two columns carries the LLR bus of one instance and the
+stream, register and scan wires of the other. The top sizes it for those
+wires, in steps of 43.2 um.
+
+2.3 Connections
+---------------
+
+Table 3 lists what the top connects to each instance.
+
+.. table:: Table 3. Connections of one instance
+
+   ================================  ======  ==========================================
+   Connection                        Edge    Other end
+   ================================  ======  ==========================================
+   llr_* (645 pins)                  west    demapper cluster, the instance's channels
+   ts_* (150 pins)                   east    stream mux, one port for each instance
+   reg_* (75 pins)                   east    register bus requester
+   clk_reg, rst_reg_n                east    register clock and its reset
+   scan_* (18 pins)                  east    tester, or 0 in the functional mode
+   clk_core, rst_core_n              south   core clock and its reset
+   clk_fab                           south   memory fabric clock
+   pass_in (288 pins)                south   pass_out of the instance below, or the
+                                             demapper cluster
+   pass_out (288 pins)               north   pass_in of the instance above, or the
+                                             demapper cluster
+   VDD, VSS                          top     bumps on the M9 straps (section 8)
+   ================================  ======  ==========================================
+
+
+3. Keep-out
+===========
+
+The block uses all layers from M1 to M9 inside its outline. Table 4 gives the
+distance from the outline to the nearest shape of each kind, measured on the
+routed database of run final_01.
+
+.. table:: Table 4. Shapes near the outline
+
+   ================================  ==========  ===========================================
+   Shapes                            Layers      Distance from the outline
+   ================================  ==========  ===========================================
+   signal pins                       M4 to M7    0, each pin 84 nm (M4, M5) or 70 nm (M6,
+                                                 M7) deep
+   signal wires                      M2 to M7    0, they run in the margin up to the outline
+   cells, macros, rails, straps      M1 to M7    2.151 um, at the core's edge
+   M8 straps                         M8          3.888 um west, 3.232 um east, 5.36 um
+                                                 south, 7.12 um north
+   M9 straps and supply pins         M9          5.36 um west, 3.232 um east, 2.151 um
+                                                 south and north
+   ================================  ==========  ===========================================
+
+The top places no cell and draws no shape inside the outline, and reaches the
+block only at its signal pins and through the bumps on its M9 supply pins.
+Outside the outline the top needs no placement halo, because the 2.16 um
+margin inside the outline keeps the block's cells, wells and implants away from
+the edge. The top's wires keep the kit's spacing from the block's pins and
+from the obstructions of the abstract LEF, which reach the outline on M2 to
+M7. On M8 and M9 all shapes of the block stay at least 2.151 um
+inside the outline, more than the 1.0 um that the kit asks between wide wires
+on these layers, so the top's supply rings and straps may run up to the
+outline. The top does not cross the block with a grid of its own on M8 or M9.
+
+In a column the M9 straps of two instances stand at the same x, so the top
+can join them across the channel with straps of the same 1.6 um width (x
+positions in section 8).
+
+
+4. Pins
+=======
+
+The pin order file, flow/pin_order.cfg, places all ports and is copied into
+the hand-off as pin_order.cfg. Each group in it names an edge, a stretch of
+that edge and the pin layers, used in turn. The ports of a group are spread
+evenly over the stretch in the order listed, west to east or south to north,
+and the bits of a bus lowest first. The pass-through groups take the x range
+of the posterior memory column, 22.03 um to 55.28 um. Table 5 gives the groups
+in the file's order.
+
+.. table:: Table 5. Pin groups
+
+   =====  ==============  ========  =================================================  ====
+   Edge   Stretch (um)    Layers    Ports in order                                     Pins
+   =====  ==============  ========  =================================================  ====
+   west   8.0 to 214.0    M4, M6    llr_valid, llr_ready, llr_frame_start,             645
+                                    llr_channel, llr_rate, llr_qam, llr_data
+   south  22.03 to 55.28  M5, M7    pass_in                                            288
+   north  22.03 to 55.28  M5, M7    pass_out                                           288
+   south  60.0 to 64.0    M5        clk_fab                                            1
+   south  116.0 to 122.0  M5        rst_core_n, clk_core                               2
+   east   20.0 to 118.0   M4, M6    ts_tvalid, ts_tready, ts_tlast, ts_tid,            150
+                                    ts_tuser, ts_tkeep, ts_tdata
+   east   126.0 to 186.0  M4, M6    reg_req, reg_we, reg_ack, reg_addr,                75
+                                    reg_wdata, reg_rdata
+   east   188.0 to 192.0  M4        clk_reg, rst_reg_n                                 2
+   east   196.0 to 216.0  M4, M6    scan_en, scan_mode, scan_in, scan_out              18
+   =====  ==============  ========  =================================================  ====
+
+West and east pins lie on the horizontal layers M4 and M6, south and north
+pins on the vertical layers M5 and M7. In the routed database of run final_01
+all 288 pass_out pins stand exactly above their pass_in pins, on the same
+layer.
+
+
+5. Pass-through chain
+=====================
+
+5.1 Function
+------------
+
+The pass-through holds two 288-bit register stages on clk_fab, without reset.
+Stage 1 stands in the rows south of PM0 and stage 2 in the rows north of PM3,
+and the bus between them runs over the PM column on M5 and M7. pass_out
+repeats pass_in two clk_fab cycles later, so a chain of N instances delays the
+bus by 2N clk_fab cycles (2.5 ns for each instance).
+
+5.2 Budgets
+-----------
+
+The specification gives the outside 650 ps of the 1,250 ps clk_fab period at
+each edge, counted from the mean arrival of clk_fab at the block's registers.
+With the 25 ps setup uncertainty this leaves 575 ps inside the block each
+way. check_passthrough times all 288 paths of each edge on the routed
+database. Table 6 gives its margins and the time that the block uses, which is
+575 ps less the setup margin.
+
+.. table:: Table 6. Pass-through timing (ps)
+
+   ===================================  ========
+   Figure                               final_01
+   ===================================  ========
+   input, setup margin at SS            384.3
+   input, time used inside at SS        190.7
+   output, setup margin at SS           328.4
+   output, time used inside at SS       246.6
+   input, hold margin at SS             45.4
+   input, hold margin at FF             9.8
+   output, hold margin at SS            124.3
+   output, hold margin at FF            57.0
+   ===================================  ========
+
+5.3 Hop between two instances
+-----------------------------
+
+Between two instances of a chain there is no register of the top, so the two
+budgets meet in one path, from stage 2 of instance n to stage 1 of instance
+n+1. Of the 1,225 ps left after the setup uncertainty, the output of instance
+n uses 246.6 ps and the input of instance n+1 uses 190.7 ps (run final_01).
+The top may therefore spend 787.7 ps on the hop. That time covers the wire
+from pass_out to pass_in and any lateness of clk_fab at instance n against
+instance n+1, both under the top's derate.
+
+For hold the clock counts the other way. With 9.8 ps at the input and 57.0 ps at
+the output at FF (run final_01), the hop holds with any wire delay while
+clk_fab reaches instance n+1 no more than 66.8 ps after instance n. The sum
+counts the 8 ps hold uncertainty of both checks, once more than the hop needs.
+The top's clk_fab tree is therefore balanced along each chain. The instances
+share one layout, so their clock latencies cancel, and only the tree's
+skew at the clk_fab pins counts.
+
+Note that the budgets alone leave only 1,250 - 25 - 2 x 575 = 75 ps for a
+hop, because each block may use its whole 575 ps. The hop rests on the
+measured figures, so the top times it with the hand-off views of the ECO
+database, whose check_passthrough figures replace those of Table 6. At
+the two ends of a chain the demapper cluster keeps the specification's 650 ps.
+
+
+6. Clocks
+=========
+
+Table 7 lists the clocks. The three are asynchronous to each other and need
+no phase relation at the chip. No clock is divided or generated inside the
+block.
+
+.. table:: Table 7. Clocks
+
+   ========  ===================  =========================  ==============================================
+   Clock     Period               Pin                        Domain
+   ========  ===================  =========================  ==============================================
+   clk_core  909 ps (1.1 GHz)     south, M5, x = 120.49 um   ingest, decoder, BCH unit, output stage,
+                                                             registers and counters
+   clk_fab   1,250 ps (800 MHz)   south, M5, x = 61.98 um    pass-through
+   clk_reg   10 ns (100 MHz)      east, M4, y = 188.99 um    register port and its handshake
+   ========  ===================  =========================  ==============================================
+
+Each clock tree starts at its pin. The port budgets count from the mean
+arrival of the clock at the block's registers, which lies the latency of
+Table 8 after the pin. A register of the top that exchanges data with the
+block must therefore see its clock at that mean arrival, or the top times the
+ports with the Liberty views, whose arcs hold the latency. Table 8 gives the
+mean latency and the port skew, which is the largest distance of a port
+register's clock arrival from the mean. Sign-off holds the port skew to 5 % of
+the period.
+
+.. table:: Table 8. Clock latency and port skew (ps)
+
+   ========  ======  ==================  ===================  ==============  ==========
+   Clock     Corner  Latency, final_01   Port skew, final_01  Port registers  Skew limit
+   ========  ======  ==================  ===================  ==============  ==========
+   clk_core  SS      302.0               10.7                 802             45.5
+   clk_core  TT      227.8               9.3                  802             45.5
+   clk_core  FF      185.6               9.7                  802             45.5
+   clk_fab   SS      191.3               1.6                  576             62.5
+   clk_fab   TT      151.0               1.5                  576             62.5
+   clk_fab   FF      127.7               1.6                  576             62.5
+   clk_reg   SS      59.9                0.3                  49              500
+   clk_reg   TT      44.0                0.3                  49              500
+   clk_reg   FF      35.4                0.3                  49              500
+   ========  ======  ==================  ===================  ==============  ==========
+
+The slew at the clock pins of the registers is at most 26.3 ps at TT (run
+final_01, limit 60 ps).
+
+
+7. Resets
+=========
+
+rst_core_n and rst_reg_n are asynchronous, active low, and each enters through
+a reset synchronizer in its domain. There is no fabric reset. Every other
+flip-flop takes the synchronized reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset, so a reset acts only while its domain's
+clock runs. A reset held low for at least two cycles of its domain's clock
+resets the domain fully. rst_reg_n also resets the core side of the register
+crossing through a second synchronizer in clk_core, so clk_core must also run
+while rst_reg_n is low. Table 9 gives what each reset does alone and what is seen at
+the ports, from the interface document, section 7.
+
+.. list-table:: Table 9. Resets
+   :header-rows: 1
+   :widths: 14 34 26 26
+
+   * - Reset
+     - Effect alone
+     - After the input falls
+     - After the input rises
+   * - rst_core_n
+     - Decoding stops, the codeword being loaded and all buffered codewords
+       are dropped, a packet in progress ends without ts_tlast, registers and
+       counters return to their reset values, and the ingest hunts for a
+       frame start. A register access that waits is performed after the
+       reset.
+     - llr_ready and ts_tvalid are low from the fourth rising edge of
+       clk_core.
+     - No transfer before the fourth rising edge of clk_core, and llr_ready
+       is high from the eighth at the latest.
+   * - rst_reg_n
+     - The handshake in progress is dropped. A write in flight takes effect
+       or not, and a read in flight is lost. Registers, counters, decoding,
+       the stream and the pass-through go on.
+     - reg_ack and reg_rdata are low from the fourth rising edge of clk_reg.
+     - No transfer before the fourth rising edge of clk_reg. The requester
+       starts again at phase 1 of the handshake.
+   * - none on clk_fab
+     - The pass-through is not affected by either reset.
+     - pass_out goes on as before.
+     - pass_out holds the pass_in of two cycles earlier from the second
+       rising edge of clk_fab after power-up.
+
+The resets may be asserted and released at any time and in any order. The
+four-state reset check (run final_01) started all registers unknown, held
+both inputs low for 200 ns with clk_fab running, released rst_reg_n and then
+rst_core_n, and found no control output unknown after reset on the RTL or the
+netlist. The top meets the following rules:
+
+* The port of the stream mux that takes ts_* is reset with rst_core_n,
+  because a core reset can end a packet without ts_tlast.
+* The register requester is reset with rst_reg_n, so that both start at
+  phase 1 together.
+* clk_fab runs during the chip's reset, so that the pass-through holds what
+  the demapper cluster drives within two clk_fab cycles.
+* The demapper cluster needs no restart after a core reset. The ingest
+  discards beats until a frame start, and each channel's codewords until that
+  channel's next frame start.
+
+
+8. Supply and IR drop
+=====================
+
+VDD and VSS are pins on the M9 straps of the block's mesh, 22 straps of each
+net, 1.6 um wide at 10.8 um pitch, from y = 2.151 um to 220.329 um. The VDD
+straps are centred at x = 9.36 um + k x 10.8 um and the VSS straps at x =
+6.16 um + k x 10.8 um, for k = 0 to 21. The IR analysis takes the supply from
+a staggered array of 16 um bumps at 43.2 um pitch for each net, each pad
+landing on the 16 um of M9 strap beneath it. The positions stand in the
+[power] table of signoff/dtmb_fec.toml, and Table 10 gives the pad centres.
+
+.. table:: Table 10. Supply bumps assumed for the IR drop
+
+   ====  ====  ============================================  ==========================================
+   Net   Pads  x of the pad centres (um)                     y of the pad centres (um)
+   ====  ====  ============================================  ==========================================
+   VDD   30    9.36, 52.56, 95.76, 138.96, 182.16, 225.36    23.04, 66.24, 109.44, 152.64, 195.84
+   VSS   25    27.76, 70.96, 114.16, 157.36, 200.56          44.64, 87.84, 131.04, 174.24, 217.44
+   ====  ====  ============================================  ==========================================
+
+The VSS pads of the top row overhang the north edge by 2.96 um, into the
+channel of section 2.
+
+The specification's limit for static IR drop is 3 % per rail, and because the
+drops of the levels add, the block and the top share it. Table 11 gives the
+block's part and what it leaves to the top's grid, at the nominal 0.70 V.
+
+.. table:: Table 11. Static IR drop
+
+   ====  =============  =================  =========================  ====================================
+   Rail  Limit          Block, final_01    Left to the top, final_01  Worst point in the block (um)
+   ====  =============  =================  =========================  ====================================
+   VDD   3 % (21.0 mV)  1.49 % (10.43 mV)  1.51 % (10.57 mV)          clock buffer at (57.89, 173.61)
+   VSS   3 % (21.0 mV)  1.37 % (9.62 mV)   1.63 % (11.38 mV)          posterior write-data register at
+                                                                      (58.24, 17.28)
+   ====  =============  =================  =========================  ====================================
+
+The drop is static, with ideal supplies at the bump points, the cells' power
+from the workload run and 3 mW for each fakeram7_64x256 and 4 mW for each
+fakeram_256x128, the specification's figures for the macros. The top's grid
+may drop what Table 11 leaves, between its supply and the bumps at the block.
+The ECO's drop comes from its sign-off, and the share left to the top
+follows from it in the same way.
+
+
+9. Power
+========
+
+Table 12 gives the power of one instance at TT, with the activity of the
+testbench's workload run (156.0 us of codewords decoded back to back at the
+iteration cap).
+
+.. table:: Table 12. Power at the workload, TT (mW)
+
+   ==========================  ========
+   Group                       final_01
+   ==========================  ========
+   sequential                  27.0
+   combinational               7.8
+   clock network               10.3
+   SRAM macros (estimate)      67.7
+   total                       112.8
+   leakage, within the total   1.3
+   ==========================  ========
+
+Eight instances draw about 902 mW at this workload, about 161 mA for each
+instance at 0.70 V.
+
+
+10. Scan
+========
+
+Every flip-flop is a scan flip-flop in one of eight chains, except the two
+asynchronous stages of each of the three reset synchronizers (17,888 of
+17,894 registers). Table 13 gives the chains as the floorplan check and the
+scan shift simulation measured them on the routed database. The simulation
+shifted 256 bits through each chain.
+
+.. table:: Table 13. Scan chains
+
+   =====  ========  ====================  ==========  ===========
+   Chain  Clock     Flip-flops, final_01  Input       Output
+   =====  ========  ====================  ==========  ===========
+   0      clk_core  2,875                 scan_in[0]  scan_out[0]
+   1      clk_core  2,876                 scan_in[1]  scan_out[1]
+   2      clk_core  2,876                 scan_in[2]  scan_out[2]
+   3      clk_core  2,876                 scan_in[3]  scan_out[3]
+   4      clk_core  2,876                 scan_in[4]  scan_out[4]
+   5      clk_core  2,877                 scan_in[5]  scan_out[5]
+   6      clk_fab   576                   scan_in[6]  scan_out[6]
+   7      clk_reg   56                    scan_in[7]  scan_out[7]
+   total            17,888
+   =====  ========  ====================  ==========  ===========
+
+The tester runs the chains as follows:
+
+1. scan_mode is held at 1 for the whole test. Each domain's synchronized
+   reset then follows its reset pin directly, so rst_core_n and rst_reg_n act
+   as ordinary inputs of the tester, and they are held steady while shifting.
+2. scan_en is set to 1 and all three clocks run at 10 ns (100 MHz). All
+   clock gates are enabled while scan_en is 1, and each chain shifts on the clock
+   of its domain.
+3. A load takes 2,877 shift cycles (28.8 us), the length of the longest
+   chain.
+4. Capture follows with scan_en at 0 and scan_mode still at 1.
+
+The scan ports have 40 % of the 10 ns period (4 ns) outside the block.
+scan_in and scan_out are timed against the clock of their chain, and scan_en
+and scan_mode against clk_core. In the shift mode the worst setup slack is
+186.2 ps at SS and the worst hold slack 4.1 ps at FF (run final_01). An ASAP7
+scan flip-flop gives only QN, so a chain inverts once for each flip-flop and
+once for each inverter between two, and the pattern generator takes the polarity of
+each chain from the netlist. In the functional mode scan_en and scan_mode are
+tied to 0.
+
+
+11. Hand-off views
+==================
+
+``make handoff`` builds the views from the routed database, each in a separate
+step. The ECO's views come from the same target, run on the ECO's routed
+database with the updated kit's extraction rules. No built view is kept in the
+repository. Table 14 lists the views.
+
+.. list-table:: Table 14. Hand-off views
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - View
+     - Content
+     - Built by
+   * - GDS
+     - whole layout, with the standard cells merged from the kit's cell
+       layouts
+     - KLayout, from the final DEF
+   * - Verilog netlist
+     - routed netlist, 76,147 standard cells and ten macros (run final_01)
+     - the final layout stage
+   * - SDC, one per mode
+     - func and shift, as timed on the layout, with propagated clocks
+     - the timer, from the final database and the mode's constraints
+   * - SPEF, one per corner
+     - SS, TT and FF
+     - extraction of the final database with the kit's rules, the updated
+       kit's rules for the ECO
+   * - Abstract LEF
+     - outline, signal pins on their edges and layers, VDD and VSS on M9,
+       obstructions on M1 to M9
+     - the layout tool, from the final database
+   * - Liberty, one per corner
+     - timing model of the block at SS, TT and FF
+     - one session for each corner, with that corner's SPEF and an SDC
+       without driving cells
+   * - Pin order
+     - pin_order.cfg
+     - copy of flow/pin_order.cfg
+
+Each Liberty view is written in a separate session, because with several
+corners loaded all views would take the slow corner's clock-to-output times.
+Its SDC has no set_driving_cell, because a driver on a clock port would be
+counted into each arc of the view, and the top adds its real drivers when it
+times the chip. The block's sign-off times each input with a BUFx4 driver and
+each output with a 10 fF load (interface document, section 1).
+
+Gate-level simulation of the netlist needs the project's models of the two
+SRAM macros in models/, because the kit's stub of fakeram7_64x256 is empty
+and its model of fakeram_256x128 merges writes.
+
+
+12. Limits of the figures
+=========================
+
+The figures of these notes have the following limits:
+
+* The SRAM macros have typical views only. Timing at their pins is an
+  estimate, with twice the cells' derate on their arcs, and so are their
+  power and the IR drop that follows from it. The worst hold slack at FF
+  (+4.1 ps, run final_01) ends at a write-data pin of CM3 and rests on such
+  a view.
+* The kit's fakeram macros have no layout. The GDS holds them as empty cells
+  under their names, DRC and LVS take them as their LEF pins, and a chip GDS
+  needs memory layouts in their place.
+* The DRC deck ran on 115 of the die's 575 windows, as the sign-off command
+  samples them.
+* ASAP7 has no antenna rules, so antennas are not checked.
+* ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+* One set of extraction rules serves all three corners (144.6 pF of wire at SS, TT
+  and FF in run final_01), so the corners differ only in the cells.
+* The activity for power comes from a simulation without cell delays, so
+  glitch power is left out.
+* The parity-check matrices are the project's own construction with the
+  standard's dimensions, because the standard's matrices were not available.
+  The block decodes these codes and not a DTMB broadcast. The standard's
+  matrices go into the generated schedule ROM without a change of structure,
+  but they change the netlist, so the views are then built again.
