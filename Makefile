@@ -6,6 +6,9 @@ include tools/tools.mk
 
 TOP          := dtmb_fec
 FLOW         ?= build/flow
+ECO          ?= build/eco
+ECO_FINAL    := $(ECO)/final
+KIT          := build/kit_update
 FLOW_THREADS ?= 4
 export FLOW_THREADS
 
@@ -135,47 +138,163 @@ $(FINAL)/$(TOP)_routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# GDS, abstract LEF, netlist, SPEF, the functional SDC as timed on the final
-# layout, the pin order, and a Liberty view for each corner, each written in
-# its own session.
-HANDOFF         := $(FLOW)/handoff
+# GDS, netlist, abstract LEF, the SDC of each mode as timed on the layout, a
+# SPEF and a Liberty view for each corner, and the pin order, all from the
+# routed database in HANDOFF_FROM. Each Liberty view is written in a session
+# of its own. Logs, stamps and the abstract as first written go to
+# $(HANDOFF)/run.
+HANDOFF_FROM    ?= $(ECO_FINAL)
+HANDOFF_RULES   ?= $(KIT)/rcx_patterns.rules
+HANDOFF         ?= $(ECO)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN      = $(HANDOFF)/run
+HANDOFF_SPEF     = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef)
+HANDOFF_SDC      = $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF)/$(TOP)_model.sdc
 
-handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/pin_order.cfg $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+.PHONY: handoff_frozen handoff_arcs
+
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_SPEF) \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) $(HANDOFF)/pin_order.cfg
+
+# The hand-off is the ECO database's. The frozen database's own views, with
+# the installed rules, are built for comparison.
+handoff_frozen:
+	$(MAKE) handoff HANDOFF_FROM=$(FINAL) HANDOFF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules HANDOFF=$(FLOW)/handoff
 
 $(HANDOFF)/pin_order.cfg: flow/pin_order.cfg
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).gds: $(FINAL)/$(TOP).gds
-	@mkdir -p $(HANDOFF)
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FROM)/$(TOP).gds
+	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).sdc: $(FINAL)/$(TOP).def flow/handoff_views.tcl
-	@mkdir -p $(HANDOFF)
-	FLOW_STAGE=handoff_views FLOW_INPUT=$(FINAL)/$(TOP).odb FLOW_OUTPUT=$(HANDOFF) FLOW_REPORTS=$(FLOW)/reports \
-	  FLOW_VIEWS=$(FLOW)/views $(LAYOUT) flow/handoff_views.tcl > $(FLOW)/logs/handoff_views.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/handoff_views.log; exit 1; }
+$(HANDOFF)/$(TOP).v: $(HANDOFF_FROM)/$(TOP).def
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM)/$(TOP).v $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP).sdc flow/timing_model.tcl
-	FLOW_STAGE=timing_model FLOW_CORNER=$* FLOW_INPUT=$(FINAL)/$(TOP).odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(FLOW)/reports \
-	  FLOW_VIEWS=$(FLOW)/views $(LAYOUT) flow/timing_model.tcl > $(FLOW)/logs/timing_model_$*.log 2>&1 \
-	  || { tail -20 $(FLOW)/logs/timing_model_$*.log; exit 1; }
+$(HANDOFF_RUN)/views.inputs: $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_RULES) FORCE
+	@$(call stamp,$(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_RULES) flow/handoff_views.tcl $(FLOW_BASE) $(SDC_FILES))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_SPEF) &: $(HANDOFF_RUN)/views.inputs
+	FLOW_STAGE=handoff_views FLOW_INPUT=$(HANDOFF_FROM)/$(TOP).odb FLOW_OUTPUT=$(HANDOFF) FLOW_RULES=$(HANDOFF_RULES) \
+	  FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_REPORTS=$(HANDOFF_RUN) FLOW_VIEWS=$(HANDOFF_RUN)/views \
+	  $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_RUN)/handoff_views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_RUN)/handoff_views.log; exit 1; }
+	@grep '^handoff_views:' $(HANDOFF_RUN)/handoff_views.log
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_model.sdc flow/timing_model.tcl
+	FLOW_STAGE=timing_model FLOW_CORNER=$* FLOW_INPUT=$(HANDOFF_FROM)/$(TOP).odb FLOW_OUTPUT=$@ FLOW_REPORTS=$(HANDOFF_RUN) \
+	  FLOW_VIEWS=$(HANDOFF_RUN)/views $(LAYOUT) flow/timing_model.tcl > $(HANDOFF_RUN)/timing_model_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_RUN)/timing_model_$*.log; exit 1; }
+
+# Arcs of one corner's Liberty view beside the same arcs timed on the routed
+# database with the full functional constraints (HANDOFF_CORNER=SS, TT or FF)
+HANDOFF_CORNER ?= SS
+
+handoff_arcs: $(HANDOFF)/$(TOP)_$(HANDOFF_CORNER).lib
+	CHECK_DESIGN=$(HANDOFF_FROM)/$(TOP).def CHECK_CORNER=$(HANDOFF_CORNER) CHECK_LIBERTY=$< \
+	  CHECK_SPEF=$(HANDOFF)/$(TOP)_$(HANDOFF_CORNER).spef $(CHECK_TOOL) scripts/handoff_arcs.tcl \
+	  > $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log 2>&1 \
+	  || { grep -v WARNING $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log | tail -30; exit 1; }
+	@sed -n '/^design /,$$p' $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# Rebuilds the level from synthesis to GDS, then runs the sign-off command and
-# the project's own checks on the routed database. check_banned is left out,
-# because the frozen design holds the cells that the kit update bans by intent.
-SIGNOFF_OUT ?= build/signoff/$(TOP)
-OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough eco_margin
+# Rebuilds the frozen design from synthesis to GDS and the kit-update ECO on
+# it, then runs the sign-off command and the project's own checks on each
+# level in turn. check_banned holds the ECO to the kit update; the frozen
+# design holds the banned cells by intent, so it is not checked there.
+# SIGNOFF_FLAGS passes options such as --record or --release to both runs.
+SIGNOFF_OUT     ?= build/signoff/$(TOP)
+ECO_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco
+SIGNOFF_FLAGS   ?=
+OWN_CHECKS      ?= check_layout check_scan check_reset check_slvt check_passthrough eco_margin
+ECO_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-signoff: finish
+signoff: finish eco eco_equivalence
 	status=0; \
-	signoff run signoff/$(TOP).toml -D flow=$(FLOW) --out $(SIGNOFF_OUT) || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) -k $(OWN_CHECKS) CHECK_ON=routed || status=1;) \
+	signoff run signoff/$(TOP).toml -D flow=$(FLOW) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) CHECK_ON=routed || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -D flow=$(FLOW) -D eco=$(ECO) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) CHECK_ON=eco || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------------------
+# Kit-update ECO
+# ---------------------------------------------------------------------------
+# The update's views are derived from the installed kit into $(KIT). The ECO
+# starts from the frozen routed database and never from a rerun of the flow.
+include tools/eco.mk
+
+KIT_VIEWS := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+ECO_BASE  := eco/eco_settings.tcl eco/eco_libraries.tcl eco/eco_changes.tcl $(KIT_VIEWS) \
+             flow/stage_reports.tcl $(FLOW_BASE) tools/eco.mk tools/eco_hook.tcl tools/eco_estimates.tcl $(SDC_FILES)
+
+.PHONY: kit_update eco_map eco_route eco_repair eco eco_picture eco_equivalence
+
+kit_update: $(KIT)/rcx_patterns.rules
+
+$(KIT)/kit.inputs: FORCE
+	@$(call stamp,eco/kit_update.py)
+$(KIT)/rcx_patterns.rules: $(KIT)/kit.inputs
+	python3 -B eco/kit_update.py --out $(KIT)
+
+# Runs one ECO stage: script, input database, output database
+define eco_stage
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) KIT_UPDATE=$(KIT) FLOW_REPORTS=$(ECO)/reports \
+	  FLOW_VIEWS=$(ECO)/views $(ECO_LAYOUT) eco/$(1).tcl > $(ECO)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(ECO)/logs/$(1).log; exit 1; }
+	@grep -h '^[a-z_ ]*:' $(ECO)/logs/$(1).log | grep -v '^\[' | tail -40 || true
+endef
+
+eco_map:   $(ECO)/1_eco_map.odb
+eco_route: $(ECO)/2_eco_route.odb
+eco_repair: $(ECO)/3_eco_repair.odb
+eco:       $(ECO_FINAL)/$(TOP).gds eco_picture
+
+$(ECO)/eco_map.inputs: $(FINAL)/$(TOP).def $(KIT)/rcx_patterns.rules FORCE
+	@$(call stamp,$(FINAL)/$(TOP).odb eco/eco_map.tcl eco/cell_map.tsv $(ECO_BASE))
+$(ECO)/1_eco_map.odb: $(ECO)/eco_map.inputs
+	$(call eco_stage,eco_map,$(FINAL)/$(TOP).odb,$@)
+
+$(ECO)/eco_route.inputs: $(ECO)/1_eco_map.odb FORCE
+	@$(call stamp,$(ECO)/1_eco_map.odb eco/eco_route.tcl $(ECO_BASE))
+$(ECO)/2_eco_route.odb: $(ECO)/eco_route.inputs
+	$(call eco_stage,eco_route,$(ECO)/1_eco_map.odb,$@)
+
+$(ECO)/eco_repair.inputs: $(ECO)/2_eco_route.odb FORCE
+	@$(call stamp,$(ECO)/2_eco_route.odb eco/eco_repair.tcl $(ECO_BASE))
+$(ECO)/3_eco_repair.odb: $(ECO)/eco_repair.inputs
+	$(call eco_stage,eco_repair,$(ECO)/2_eco_route.odb,$@)
+
+$(ECO)/eco_finish.inputs: $(ECO)/3_eco_repair.odb FORCE
+	@$(call stamp,$(ECO)/3_eco_repair.odb eco/eco_finish.tcl $(ECO_BASE))
+$(ECO_FINAL)/$(TOP).def: $(ECO)/eco_finish.inputs
+	@mkdir -p $(ECO_FINAL)
+	$(call eco_stage,eco_finish,$(ECO)/3_eco_repair.odb,$(ECO_FINAL)/$(TOP).odb)
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).def flow/gds_merge.py
+	FLOW_DEF=$< FLOW_GDS=$@ klayout -zz -r flow/gds_merge.py > $(ECO)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(ECO)/logs/gds_merge.log; exit 1; }
+	@tail -3 $(ECO)/logs/gds_merge.log
+
+eco_picture: $(ECO_FINAL)/$(TOP)_routed.png
+
+# The ECO netlist proved equal to the frozen netlist
+eco_equivalence: $(ECO)/equivalence.pass
+
+$(ECO)/equivalence.inputs: $(ECO_FINAL)/$(TOP).def FORCE
+	@$(call stamp,$(FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).v tools/equivalence_netlists.sh)
+$(ECO)/equivalence.pass: $(ECO)/equivalence.inputs
+	$(EQUIVALENCE_NETLISTS) $(ECO)/equivalence $(FINAL)/$(TOP).v $(ECO_FINAL)/$(TOP).v $(TOP)
+	@touch $@
+
+$(ECO_FINAL)/$(TOP)_routed.png: $(ECO_FINAL)/$(TOP).def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(ECO)/logs/routed_picture.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Picture, checks and equivalence
@@ -224,6 +343,12 @@ ifeq ($(CHECK_ON),routed)
 CHECK_NETLIST := $(FLOW)/final/$(TOP).v
 CHECK_DEF     := $(FLOW)/final/$(TOP).def
 CHECK_GDS     := $(FLOW)/final/$(TOP).gds
+else ifeq ($(CHECK_ON),eco)
+CHECKS        := $(ECO)/checks
+CHECK_NETLIST := $(ECO_FINAL)/$(TOP).v
+CHECK_DEF     := $(ECO_FINAL)/$(TOP).def
+CHECK_GDS     := $(ECO_FINAL)/$(TOP).gds
+CHECK_KIT     := CHECK_KIT=$(KIT)
 else
 CHECK_NETLIST := $(FLOW)/6_detail_place.v
 CHECK_DEF     := $(FLOW)/$(TOP)_placed.def
@@ -264,7 +389,7 @@ check_slvt:
 	python3 -B scripts/check_slvt.py $(CHECK_NETLIST)
 
 check_passthrough:
-	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef)
+	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef $(CHECK_KIT))
 
 check_banned:
 	python3 -B scripts/check_banned.py $(CHECK_NETLIST)
