@@ -173,10 +173,21 @@ $(HANDOFF)/$(TOP).v: $(HANDOFF_FROM)/$(TOP).def
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FROM)/$(TOP).v $@
 
-$(HANDOFF_RUN)/views.inputs: $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_RULES) FORCE
-	@$(call stamp,$(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_RULES) flow/handoff_views.tcl $(FLOW_BASE) $(SDC_FILES))
+# Parasitics extracted as sign-off extracts them, in OpenROAD from the final DEF
+$(HANDOFF_RUN)/spef.inputs: $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_RULES) FORCE
+	@mkdir -p $(HANDOFF_RUN)
+	@$(call stamp,$(HANDOFF_FROM)/$(TOP).def $(HANDOFF_RULES) flow/handoff_spef.tcl)
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF_SDC) $(HANDOFF_SPEF) &: $(HANDOFF_RUN)/views.inputs
+$(HANDOFF_SPEF) &: $(HANDOFF_RUN)/spef.inputs
+	FLOW_DEF=$(HANDOFF_FROM)/$(TOP).def FLOW_RULES=$(HANDOFF_RULES) FLOW_CORNERS="$(HANDOFF_CORNERS)" \
+	  FLOW_OUTPUT=$(HANDOFF) openroad -exit -no_init flow/handoff_spef.tcl > $(HANDOFF_RUN)/handoff_spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_RUN)/handoff_spef.log; exit 1; }
+	@grep '^handoff_spef:' $(HANDOFF_RUN)/handoff_spef.log
+
+$(HANDOFF_RUN)/views.inputs: $(HANDOFF_FROM)/$(TOP).def $(HANDOFF_SPEF) FORCE
+	@$(call stamp,$(HANDOFF_FROM)/$(TOP).odb $(HANDOFF_SPEF) flow/handoff_views.tcl $(FLOW_BASE) $(SDC_FILES))
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF_SDC) &: $(HANDOFF_RUN)/views.inputs
 	FLOW_STAGE=handoff_views FLOW_INPUT=$(HANDOFF_FROM)/$(TOP).odb FLOW_OUTPUT=$(HANDOFF) FLOW_RULES=$(HANDOFF_RULES) \
 	  FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_REPORTS=$(HANDOFF_RUN) FLOW_VIEWS=$(HANDOFF_RUN)/views \
 	  $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF_RUN)/handoff_views.log 2>&1 \

@@ -189,15 +189,8 @@ puts "handoff_views: abstract with [llength $signal_pins] signal pins ([join [lm
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The kit has one set of extraction rules for every corner, so each corner's
-# file holds the same extraction. They are written by corner so that the top
-# reads them as it would corner rules.
-extract_parasitics -ext_model_file $::env(FLOW_RULES)
+# The SPEF of each corner is written beforehand by flow/handoff_spef.tcl.
 set corners $::env(FLOW_CORNERS)
-foreach corner $corners {
-  write_spef $handoff/${top_module}_$corner.spef
-}
-puts "handoff_views: parasitics from $::env(FLOW_RULES) for $corners"
 
 # ---------------------------------------------------------------------------
 # Constraints
