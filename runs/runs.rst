@@ -22,6 +22,8 @@ marks a figure that the run did not reach.
    route_03  b07252a   43     83,651   sign-off            129.9     0.0       1.9 (FF)   77 cells  0    26,263
    final_01  9dd690f   43     83,438   sign-off            103.0     0.0       4.1 (FF)   69 cells  0    26,172
    final_02  f0fbdab   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   eco_01    9b85fcb+  43     89,620   sign-off            62.3      0.0       13.5 (FF)  0         0    27,028
+   eco_02    13274ae   43     92,574   sign-off (PASS)     39.7      0.0       18.6 (FF)  0         0    27,172
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -34,4 +36,5 @@ worst setup slack at SS for the routed runs, and hold is the worst hold slack
 at the corner given. Area is the standard-cell area at placement and the
 flow's design area, macros included, for the routed runs. A commit with a +
 had the run's changes in its working tree, and they landed in the next
-commit.
+commit. The ECO runs start from the routed database of run final_01, and
+their overflow is that of the ECO's global routes.
