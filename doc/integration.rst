@@ -15,12 +15,15 @@ DRAM write bus of the demapper cluster from its south edge to its north edge.
 The ports and their behaviour are given in the dtmb_fec interface document,
 and the design in the dtmb_fec specification.
 
-The views handed to the chip are built from the routed database of the
-kit-update ECO. The figures in these notes are those of the frozen design,
-each under the run that measured it. The ECO keeps the frozen design's ports,
-pins, pin order and outline (specification, section 13), so sections 1 to 4
-hold for it as they stand. Its timing, power and IR-drop figures come from
-the ECO's sign-off run and join the tables as a further column.
+These notes give the figures of both databases of the block, each under
+the run that measured it. The frozen design was signed off on the original
+kit in run final_01, and run final_02 repeated that sign-off with the same
+figures. The kit-update ECO database was signed off on the updated kit in run
+eco_02, and the block's own checks on that database carry the same label.
+The views handed to the chip are built from the ECO database. The ECO keeps
+the frozen design's ports, pins, pin order, outline and clock tree
+(specification, section 13), and the frozen check of run eco_02 found none of
+them changed, so sections 2 to 4 hold for both databases.
 
 
 1. Outline
@@ -30,18 +33,22 @@ Table 1 gives the outline of one instance.
 
 .. table:: Table 1. Outline
 
-   ==================  ===========================================================
-   Figure              Value
-   ==================  ===========================================================
-   Die (outline)       240.192 um x 222.480 um, 53,438 um2
-   Core                235.872 um x 218.160 um, 2.16 um inside the die on each side
-   Macros              four fakeram7_64x256 and six fakeram_256x128, 14,651 um2
-   Utilization         48.0 % at the start, 50.9 % placed (run final_01)
-   Standard cells      76,147 in the routed netlist (run final_01)
-   Signal layers       M1 to M7, with M1 only inside the cells' pins
-   Supply layers       M8 and M9 mesh, VDD and VSS pins on M9
-   Pins                1,469 signal pins, VDD, VSS
-   ==================  ===========================================================
+   ==================  ===================================================  ==============
+   Figure              Frozen design, final_01                              ECO, eco_02
+   ==================  ===================================================  ==============
+   Die (outline)       240.192 um x 222.480 um, 53,438 um2                  same
+   Core                235.872 um x 218.160 um, 2.16 um inside the die      same
+   Macros              four fakeram7_64x256 and six fakeram_256x128,        same
+                       14,651 um2
+   Utilization         48.0 % at the start, 50.9 % placed                   52.8 % placed
+   Standard cells      76,147 in the routed netlist                         85,283
+   Signal layers       M1 to M7, with M1 only inside the cells' pins        same
+   Supply layers       M8 and M9 mesh, VDD and VSS pins on M9               same
+   Pins                1,469 signal pins, VDD, VSS                          same
+   ==================  ===================================================  ==============
+
+The ECO adds cells where it replaced the kit's banned cells and repaired
+timing, so only the cell count and the utilization change.
 
 The die is the block's boundary, and its origin is the south-west corner.
 All coordinates in these notes are taken from that corner.
@@ -189,7 +196,7 @@ in the file's order.
 West and east pins lie on the horizontal layers M4 and M6, south and north
 pins on the vertical layers M5 and M7. In the routed database of run final_01
 all 288 pass_out pins stand exactly above their pass_in pins, on the same
-layer.
+layer, and the ECO database has the same pins (run eco_02).
 
 
 5. Pass-through chain
@@ -210,24 +217,25 @@ bus by 2N clk_fab cycles (2.5 ns for each instance).
 The specification gives the outside 650 ps of the 1,250 ps clk_fab period at
 each edge, counted from the mean arrival of clk_fab at the block's registers.
 With the 25 ps setup uncertainty this leaves 575 ps inside the block each
-way. check_passthrough times all 288 paths of each edge on the routed
-database. Table 6 gives its margins and the time that the block uses, which is
-575 ps less the setup margin.
+way. check_passthrough times all 288 paths of each edge on each routed
+database, with the parasitics extracted as sign-off extracts them. Table 6
+gives its margins and the time that the block uses, which is 575 ps less the
+setup margin.
 
 .. table:: Table 6. Pass-through timing (ps)
 
-   ===================================  ========
-   Figure                               final_01
-   ===================================  ========
-   input, setup margin at SS            384.3
-   input, time used inside at SS        190.7
-   output, setup margin at SS           328.4
-   output, time used inside at SS       246.6
-   input, hold margin at SS             45.4
-   input, hold margin at FF             9.8
-   output, hold margin at SS            124.3
-   output, hold margin at FF            57.0
-   ===================================  ========
+   ===================================  ========  ======
+   Figure                               final_01  eco_02
+   ===================================  ========  ======
+   input, setup margin at SS            384.3     359.4
+   input, time used inside at SS        190.7     215.6
+   output, setup margin at SS           328.4     322.8
+   output, time used inside at SS       246.6     252.2
+   input, hold margin at SS             45.4      64.4
+   input, hold margin at FF             9.8       18.6
+   output, hold margin at SS            124.3     124.4
+   output, hold margin at FF            57.0      57.2
+   ===================================  ========  ======
 
 5.3 Hop between two instances
 -----------------------------
@@ -235,24 +243,26 @@ database. Table 6 gives its margins and the time that the block uses, which is
 Between two instances of a chain there is no register of the top, so the two
 budgets meet in one path, from stage 2 of instance n to stage 1 of instance
 n+1. Of the 1,225 ps left after the setup uncertainty, the output of instance
-n uses 246.6 ps and the input of instance n+1 uses 190.7 ps (run final_01).
-The top may therefore spend 787.7 ps on the hop. That time covers the wire
-from pass_out to pass_in and any lateness of clk_fab at instance n against
-instance n+1, both under the top's derate.
+n uses 252.2 ps and the input of instance n+1 uses 215.6 ps in the ECO
+database (run eco_02). The top may therefore spend 757.2 ps on the hop. That
+time covers the wire from pass_out to pass_in and any lateness of clk_fab at
+instance n against instance n+1, both under the top's derate. The frozen
+database left 787.7 ps (run final_01).
 
-For hold the clock counts the other way. With 9.8 ps at the input and 57.0 ps at
-the output at FF (run final_01), the hop holds with any wire delay while
-clk_fab reaches instance n+1 no more than 66.8 ps after instance n. The sum
-counts the 8 ps hold uncertainty of both checks, once more than the hop needs.
-The top's clk_fab tree is therefore balanced along each chain. The instances
-share one layout, so their clock latencies cancel, and only the tree's
-skew at the clk_fab pins counts.
+For hold the clock counts the other way. With 18.6 ps at the input and
+57.2 ps at the output at FF (run eco_02), the hop holds with any wire delay
+while clk_fab reaches instance n+1 no more than 75.8 ps after instance n
+(66.8 ps in run final_01). The sum counts the 8 ps hold uncertainty of both
+checks, once more than the hop needs. The top's clk_fab tree is therefore
+balanced along each chain. The instances share one layout, so their clock
+latencies cancel, and only the tree's skew at the clk_fab pins counts.
 
 Note that the budgets alone leave only 1,250 - 25 - 2 x 575 = 75 ps for a
 hop, because each block may use its whole 575 ps. The hop rests on the
-measured figures, so the top times it with the hand-off views of the ECO
-database, whose check_passthrough figures replace those of Table 6. At
-the two ends of a chain the demapper cluster keeps the specification's 650 ps.
+measured figures of the database that the chip is built with, the eco_02
+column of Table 6 for the hand-off, and the top times it with the ECO's
+views as section 11.2 describes. At the two ends of a chain the demapper
+cluster keeps the specification's 650 ps.
 
 
 6. Clocks
@@ -277,29 +287,33 @@ Each clock tree starts at its pin. The port budgets count from the mean
 arrival of the clock at the block's registers, which lies the latency of
 Table 8 after the pin. A register of the top that exchanges data with the
 block must therefore see its clock at that mean arrival, or the top times the
-ports with the Liberty views, whose arcs hold the latency. Table 8 gives the
-mean latency and the port skew, which is the largest distance of a port
-register's clock arrival from the mean. Sign-off holds the port skew to 5 % of
-the period.
+ports with the Liberty views and propagated clocks, because the views' arcs
+hold the latency (section 11.2). Table 8 gives the mean latency and the port
+skew, which is the largest distance of a port register's clock arrival from
+the mean. Sign-off holds the port skew to 5 % of the period.
 
 .. table:: Table 8. Clock latency and port skew (ps)
 
-   ========  ======  ==================  ===================  ==============  ==========
-   Clock     Corner  Latency, final_01   Port skew, final_01  Port registers  Skew limit
-   ========  ======  ==================  ===================  ==============  ==========
-   clk_core  SS      302.0               10.7                 802             45.5
-   clk_core  TT      227.8               9.3                  802             45.5
-   clk_core  FF      185.6               9.7                  802             45.5
-   clk_fab   SS      191.3               1.6                  576             62.5
-   clk_fab   TT      151.0               1.5                  576             62.5
-   clk_fab   FF      127.7               1.6                  576             62.5
-   clk_reg   SS      59.9                0.3                  49              500
-   clk_reg   TT      44.0                0.3                  49              500
-   clk_reg   FF      35.4                0.3                  49              500
-   ========  ======  ==================  ===================  ==============  ==========
+   ========  ======  ========  ======  ========  ======  ==============  ==========
+   Clock     Corner  Latency           Port skew         Port registers  Skew limit
+   --------  ------  ----------------  ----------------  --------------  ----------
+   \         \       final_01  eco_02  final_01  eco_02  \               \
+   ========  ======  ========  ======  ========  ======  ==============  ==========
+   clk_core  SS      302.0     306.9   10.7      11.7    802             45.5
+   clk_core  TT      227.8     231.5   9.3       9.8     802             45.5
+   clk_core  FF      185.6     188.6   9.7       9.5     802             45.5
+   clk_fab   SS      191.3     195.9   1.6       1.6     576             62.5
+   clk_fab   TT      151.0     154.6   1.5       1.5     576             62.5
+   clk_fab   FF      127.7     130.7   1.6       1.6     576             62.5
+   clk_reg   SS      59.9      60.5    0.3       0.4     49              500
+   clk_reg   TT      44.0      44.4    0.3       0.3     49              500
+   clk_reg   FF      35.4      35.7    0.3       0.4     49              500
+   ========  ======  ========  ======  ========  ======  ==============  ==========
 
-The slew at the clock pins of the registers is at most 26.3 ps at TT (run
-final_01, limit 60 ps).
+The clock trees are the frozen design's (the frozen check of run eco_02
+counted no change), and the updated wire capacitance makes them up to 4.9 ps
+slower at SS. The slew at the clock pins of the registers is at most 26.3 ps
+at TT in run final_01 and 27.1 ps in run eco_02 (limit 60 ps).
 
 
 7. Resets
@@ -347,10 +361,10 @@ the ports, from the interface document, section 7.
        rising edge of clk_fab after power-up.
 
 The resets may be asserted and released at any time and in any order. The
-four-state reset check (run final_01) started all registers unknown, held
-both inputs low for 200 ns with clk_fab running, released rst_reg_n and then
-rst_core_n, and found no control output unknown after reset on the RTL or the
-netlist. The top meets the following rules:
+four-state reset check (runs final_01 and eco_02) started all registers
+unknown, held both inputs low for 200 ns with clk_fab running, released
+rst_reg_n and then rst_core_n, and found no control output unknown after
+reset on the RTL or the netlist. The top meets the following rules:
 
 * The port of the stream mux that takes ts_* is reset with rst_core_n,
   because a core reset can end a packet without ts_tlast.
@@ -392,20 +406,24 @@ block's part and what it leaves to the top's grid, at the nominal 0.70 V.
 
 .. table:: Table 11. Static IR drop
 
-   ====  =============  =================  =========================  ====================================
-   Rail  Limit          Block, final_01    Left to the top, final_01  Worst point in the block (um)
-   ====  =============  =================  =========================  ====================================
-   VDD   3 % (21.0 mV)  1.49 % (10.43 mV)  1.51 % (10.57 mV)          clock buffer at (57.89, 173.61)
-   VSS   3 % (21.0 mV)  1.37 % (9.62 mV)   1.63 % (11.38 mV)          posterior write-data register at
-                                                                      (58.24, 17.28)
-   ====  =============  =================  =========================  ====================================
+   ====  =============  =================  =================  =================  =================
+   Rail  Limit          Block                                 Left to the top
+   ----  -------------  ------------------------------------  ------------------------------------
+   \     \              final_01           eco_02             final_01           eco_02
+   ====  =============  =================  =================  =================  =================
+   VDD   3 % (21.0 mV)  1.49 % (10.43 mV)  1.52 % (10.66 mV)  1.51 % (10.57 mV)  1.48 % (10.34 mV)
+   VSS   3 % (21.0 mV)  1.37 % (9.62 mV)   1.45 % (10.14 mV)  1.63 % (11.38 mV)  1.55 % (10.86 mV)
+   ====  =============  =================  =================  =================  =================
 
-The drop is static, with ideal supplies at the bump points, the cells' power
-from the workload run and 3 mW for each fakeram7_64x256 and 4 mW for each
-fakeram_256x128, the specification's figures for the macros. The top's grid
-may drop what Table 11 leaves, between its supply and the bumps at the block.
-The ECO's drop comes from its sign-off, and the share left to the top
-follows from it in the same way.
+In both runs the worst point of VDD is the clock buffer clkbuf_5_2_0_clk_core
+at (57.89, 173.61) um, and that of VSS a write-data register of the posterior
+memory at (58.24, 17.28) um. The drop is static, with ideal supplies at the
+bump points, the cells' power from the workload run of each database and
+3 mW for each fakeram7_64x256 and 4 mW for each fakeram_256x128, the
+specification's figures for the macros. The top's grid may drop what
+Table 11 leaves for the database that the chip is built with, between its
+supply and the bumps at the block. For the hand-off that is the eco_02
+column, 1.48 % on VDD and 1.55 % on VSS.
 
 
 9. Power
@@ -417,19 +435,20 @@ iteration cap).
 
 .. table:: Table 12. Power at the workload, TT (mW)
 
-   ==========================  ========
-   Group                       final_01
-   ==========================  ========
-   sequential                  27.0
-   combinational               7.8
-   clock network               10.3
-   SRAM macros (estimate)      67.7
-   total                       112.8
-   leakage, within the total   1.3
-   ==========================  ========
+   ==========================  ========  ======
+   Group                       final_01  eco_02
+   ==========================  ========  ======
+   sequential                  27.0      27.2
+   combinational               7.8       9.0
+   clock network               10.3      10.5
+   SRAM macros (estimate)      67.7      67.8
+   total                       112.8     114.6
+   leakage, within the total   1.3       1.3
+   ==========================  ========  ======
 
-Eight instances draw about 902 mW at this workload, about 161 mA for each
-instance at 0.70 V.
+With the ECO database eight instances draw about 917 mW at this workload,
+about 164 mA for each instance at 0.70 V (903 mW and 161 mA for the frozen
+design).
 
 
 10. Scan
@@ -438,24 +457,25 @@ instance at 0.70 V.
 Every flip-flop is a scan flip-flop in one of eight chains, except the two
 asynchronous stages of each of the three reset synchronizers (17,888 of
 17,894 registers). Table 13 gives the chains as the floorplan check and the
-scan shift simulation measured them on the routed database. The simulation
-shifted 256 bits through each chain.
+scan shift simulation measured them on each routed database. The simulation
+shifted 256 bits through each chain. The ECO database has chains of the
+same lengths and the same polarities.
 
 .. table:: Table 13. Scan chains
 
-   =====  ========  ====================  ==========  ===========
-   Chain  Clock     Flip-flops, final_01  Input       Output
-   =====  ========  ====================  ==========  ===========
-   0      clk_core  2,875                 scan_in[0]  scan_out[0]
-   1      clk_core  2,876                 scan_in[1]  scan_out[1]
-   2      clk_core  2,876                 scan_in[2]  scan_out[2]
-   3      clk_core  2,876                 scan_in[3]  scan_out[3]
-   4      clk_core  2,876                 scan_in[4]  scan_out[4]
-   5      clk_core  2,877                 scan_in[5]  scan_out[5]
-   6      clk_fab   576                   scan_in[6]  scan_out[6]
-   7      clk_reg   56                    scan_in[7]  scan_out[7]
+   =====  ========  ===============================  ==========  ===========
+   Chain  Clock     Flip-flops, final_01 and eco_02  Input       Output
+   =====  ========  ===============================  ==========  ===========
+   0      clk_core  2,875                            scan_in[0]  scan_out[0]
+   1      clk_core  2,876                            scan_in[1]  scan_out[1]
+   2      clk_core  2,876                            scan_in[2]  scan_out[2]
+   3      clk_core  2,876                            scan_in[3]  scan_out[3]
+   4      clk_core  2,876                            scan_in[4]  scan_out[4]
+   5      clk_core  2,877                            scan_in[5]  scan_out[5]
+   6      clk_fab   576                              scan_in[6]  scan_out[6]
+   7      clk_reg   56                               scan_in[7]  scan_out[7]
    total            17,888
-   =====  ========  ====================  ==========  ===========
+   =====  ========  ===============================  ==========  ===========
 
 The tester runs the chains as follows:
 
@@ -472,53 +492,68 @@ The tester runs the chains as follows:
 The scan ports have 40 % of the 10 ns period (4 ns) outside the block.
 scan_in and scan_out are timed against the clock of their chain, and scan_en
 and scan_mode against clk_core. In the shift mode the worst setup slack is
-186.2 ps at SS and the worst hold slack 4.1 ps at FF (run final_01). An ASAP7
-scan flip-flop gives only QN, so a chain inverts once for each flip-flop and
-once for each inverter between two, and the pattern generator takes the polarity of
-each chain from the netlist. In the functional mode scan_en and scan_mode are
+186.2 ps at SS and the worst hold slack 4.1 ps at FF in run final_01, and
+116.8 ps and 18.6 ps in run eco_02. An ASAP7 scan flip-flop gives only QN,
+so a chain inverts once for each flip-flop and once for each inverter between
+two, and the pattern generator takes the polarity of each chain from the
+netlist. In the functional mode scan_en and scan_mode are
 tied to 0.
 
 
 11. Hand-off views
 ==================
 
-``make handoff`` builds the views from the routed database, each in a separate
-step. The ECO's views come from the same target, run on the ECO's routed
-database with the updated kit's extraction rules. No built view is kept in the
-repository. Table 14 lists the views.
+11.1 Views
+----------
+
+``make handoff`` builds the views from the ECO's routed database with the
+updated kit's extraction rules, each in a separate step, and ``make
+handoff_frozen`` builds those of the frozen design with the original rules
+for comparison. No built view is kept in the repository. Table 14 lists the
+views and the size of each file of the ECO's hand-off.
 
 .. list-table:: Table 14. Hand-off views
    :header-rows: 1
-   :widths: 18 44 38
+   :widths: 16 34 30 20
 
    * - View
      - Content
      - Built by
+     - ECO files (MB)
    * - GDS
      - whole layout, with the standard cells merged from the kit's cell
        layouts
      - KLayout, from the final DEF
+     - dtmb_fec.gds, 166.2
    * - Verilog netlist
-     - routed netlist, 76,147 standard cells and ten macros (run final_01)
+     - routed netlist and ten macros, with 85,283 standard cells in the ECO
+       (run eco_02) and 76,147 in the frozen design (run final_01)
      - the final layout stage
+     - dtmb_fec.v, 17.9
    * - SDC, one per mode
      - func and shift, as timed on the layout, with propagated clocks
      - the timer, from the final database and the mode's constraints
+     - dtmb_fec_func.sdc, 5.9, dtmb_fec_shift.sdc, 5.9
    * - SPEF, one per corner
-     - SS, TT and FF
-     - extraction of the final database with the kit's rules, the updated
-       kit's rules for the ECO
+     - SS, TT and FF, with 160.9 pF of wire in the ECO (run eco_02)
+     - extraction of the final DEF as sign-off extracts it, with the updated
+       kit's rules for the ECO and the original rules for the frozen design
+     - dtmb_fec_SS.spef, dtmb_fec_TT.spef, dtmb_fec_FF.spef, 161.7 each
    * - Abstract LEF
      - outline, signal pins on their edges and layers, VDD and VSS on M9,
-       obstructions on M1 to M9
+       obstructions on M1 to M8
      - the layout tool, from the final database
+     - dtmb_fec.lef, 0.3
    * - Liberty, one per corner
      - timing model of the block at SS, TT and FF
      - one session for each corner, with that corner's SPEF and an SDC
        without driving cells
+     - dtmb_fec_SS.lib, 4.0, dtmb_fec_TT.lib, 4.0, dtmb_fec_FF.lib, 4.0,
+       dtmb_fec_model.sdc, 5.7
    * - Pin order
      - pin_order.cfg
      - copy of flow/pin_order.cfg
+     - pin_order.cfg, 1.3 kB
 
 Each Liberty view is written in a separate session, because with several
 corners loaded all views would take the slow corner's clock-to-output times.
@@ -531,6 +566,49 @@ Gate-level simulation of the netlist needs the project's models of the two
 SRAM macros in models/, because the kit's stub of fakeram7_64x256 is empty
 and its model of fakeram_256x128 merges writes.
 
+11.2 Timing with the Liberty views
+----------------------------------
+
+The delay arcs of a view (clock to output) carry no derate, and its setup and
+hold arcs at the inputs already include the block's 5 % OCV. The top times a
+block instance as follows:
+
+* Its 5 % cell-delay derate, 0.95 early and 1.05 late, is applied to the
+  instance's delay arcs like those of any other cell.
+* No timing-check derate is added (no set_timing_derate -cell_check on the
+  instance), because the OCV is already in the setup and hold arcs.
+* Clocks are propagated. With ideal clocks OpenSTA leaves the block's clock
+  insertion delay out of every arc. A test top that holds one instance of
+  the ECO's SS view read pass_out[0] at 196.4 ps with ideal clocks against
+  398.1 ps with propagated clocks (25 ps clock transition, 10.6 fF load, no
+  derate). The hold time required at pass_in[0] came out 202 ps shorter,
+  enough to hide any hold violation at the block's inputs.
+
+handoff_arcs checks each view against timing of the routed database with
+the full functional constraints and the view's SPEF. It compares 24 arcs in
+each corner, rise and fall, for one bit of each of pass_in, pass_out,
+llr_data, ts_tdata, reg_wdata and reg_rdata: setup and hold at the inputs,
+late and early arrival at the outputs with the derate applied to the view.
+Table 14a gives the largest difference on the ECO's views, against a
+tolerance of 3 ps.
+
+.. table:: Table 14a. Liberty views against the routed database (run eco_02)
+
+   ======  ==================  ============================
+   Corner  Largest difference  Arc
+   ======  ==================  ============================
+   SS      1.75 ps             pass_out[0], late, rising
+   TT      1.74 ps             pass_out[0], late, falling
+   FF      1.62 ps             pass_out[0], late, rising
+   ======  ==================  ============================
+
+The views' SPEF is extracted as sign-off extracts it, and the ECO's equals
+the SS SPEF of run eco_02 but for its date line. Views written first from the
+layout tool's own extraction agreed as closely with that extraction (1.77,
+1.74 and 1.63 ps) but differed from the layout timed with sign-off's SPEF by
+up to 9.75 ps at SS and 6.03 ps at FF, where the view gave pass_in[0] too
+short a hold time. Views of that kind are not handed off.
+
 
 12. Limits of the figures
 =========================
@@ -539,19 +617,24 @@ The figures of these notes have the following limits:
 
 * The SRAM macros have typical views only. Timing at their pins is an
   estimate, with twice the cells' derate on their arcs, and so are their
-  power and the IR drop that follows from it. The worst hold slack at FF
-  (+4.1 ps, run final_01) ends at a write-data pin of CM3 and rests on such
-  a view.
+  power and the IR drop that follows from it. The frozen design's worst
+  hold slack at FF (+4.1 ps, run final_01) ends at a write-data pin of CM3
+  and rests on such a view. The ECO's (+18.6 ps, run eco_02) does not. It
+  runs in the clk_fab domain from u_pass_pipe.stage2[271] to the scan input
+  of u_pass_pipe.stage2[281], a step of scan chain 6. The worst clk_core
+  paths follow at +19.2 ps, into scan inputs of the lanes' bypass registers
+  and of the register file.
 * The kit's fakeram macros have no layout. The GDS holds them as empty cells
   under their names, DRC and LVS take them as their LEF pins, and a chip GDS
   needs memory layouts in their place.
-* The DRC deck ran on 115 of the die's 575 windows, as the sign-off command
-  samples them.
+* The DRC deck ran on 115 of the die's 575 windows in each sign-off run, as
+  the sign-off command samples them.
 * ASAP7 has no antenna rules, so antennas are not checked.
 * ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no device.
-* One set of extraction rules serves all three corners (144.6 pF of wire at SS, TT
-  and FF in run final_01), so the corners differ only in the cells.
+* One set of extraction rules serves all three corners (144.6 pF of wire at
+  SS, TT and FF in run final_01, and 160.9 pF with the updated rules in run
+  eco_02), so the corners differ only in the cells.
 * The activity for power comes from a simulation without cell delays, so
   glitch power is left out.
 * The parity-check matrices are the project's own construction with the
