@@ -24,6 +24,8 @@ marks a figure that the run did not reach.
    final_02  f0fbdab   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
    eco_01    9b85fcb+  43     89,620   sign-off            62.3      0.0       13.5 (FF)  0         0    27,028
    eco_02    13274ae   43     92,574   sign-off (PASS)     39.7      0.0       18.6 (FF)  0         0    27,172
+   rel_01 F  762170a   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   rel_01 E  762170a   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -37,4 +39,5 @@ at the corner given. Area is the standard-cell area at placement and the
 flow's design area, macros included, for the routed runs. A commit with a +
 had the run's changes in its working tree, and they landed in the next
 commit. The ECO runs start from the routed database of run final_01, and
-their overflow is that of the ECO's global routes.
+their overflow is that of the ECO's global routes. rel_01 F and E are the
+frozen and ECO levels of the release run release_01, from a clean checkout.
