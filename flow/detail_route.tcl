@@ -38,7 +38,7 @@ if {$antenna_layers} {
 }
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_routed_parasitics $extraction_rules
 source flow/stage_reports.tcl
 check_endpoints
 report_stage detail_route

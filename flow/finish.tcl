@@ -19,7 +19,7 @@ foreach net {VDD VSS} {
 }
 
 # Timing on extracted wires, at every corner
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_routed_parasitics $extraction_rules
 source flow/stage_reports.tcl
 check_endpoints
 report_stage finish

@@ -74,3 +74,11 @@ set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDFL*}
 if {[info exists ::env(FLOW_HOOK)]} {
   source $::env(FLOW_HOOK)
 }
+
+# Extraction of routed wires for timing: the hook may give the layout tool's
+# own form, and OpenROAD's serves otherwise.
+if {[info commands extract_routed_parasitics] eq ""} {
+  proc extract_routed_parasitics {rules} {
+    extract_parasitics -ext_model_file $rules
+  }
+}

@@ -32,6 +32,13 @@ set route_messages [concat $corner_messages DRT-9890]
 # this block those are the register crossing's bounds between clk_reg and
 # clk_core registers, which no port path passes.
 
+# Extraction of routed wires for the stage reports, in laypnr's own form: its
+# -for_timing option keeps the extracted values for the timer of the same
+# session. flow/libraries.tcl gives OpenROAD's form where no hook names one.
+proc extract_routed_parasitics {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
 switch $::env(FLOW_STAGE) {
   floorplan    { check_run }
   power_grid   { check_run {power_grid} }
