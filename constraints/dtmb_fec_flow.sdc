@@ -9,6 +9,9 @@ array set clock_period {
 }
 source constraints/dtmb_fec_clocks.sdc
 
+# Crossings and asynchronous inputs: one functional core period
+set crossing_bound 909
+
 # scan_en and scan_mode are left free here, so that layout also sees and repairs the shift paths and the reset
 # bypass at the functional clock rates. The sign-off modes hold them by case analysis.
 

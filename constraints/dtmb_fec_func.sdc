@@ -9,6 +9,9 @@ array set clock_period {
 }
 source constraints/dtmb_fec_clocks.sdc
 
+# Crossings and asynchronous inputs: one functional core period
+set crossing_bound 909
+
 # Scan off
 # In functional operation the tester drives scan_en and scan_mode low, which selects the functional data input of
 # every scan flip-flop and the synchronized resets.

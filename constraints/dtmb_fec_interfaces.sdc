@@ -63,17 +63,17 @@ set_input_delay  {*}$core_arrival -min 0 [get_ports {scan_en scan_mode}]
 
 # Asynchronous resets
 # rst_core_n and rst_reg_n may change at any time and enter only through the reset synchronizers, so their paths
-# are bounded to one core period from the pin and hold is not checked.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# are bounded to one functional core period (crossing_bound) from the pin and hold is not checked.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Register-port crossing
 # clk_reg and clk_core are asynchronous. The request and acknowledge cross through two-flop synchronizers and the
 # address, write data and read data stay in their registers for the whole handshake, so every register-to-register
-# path between the two clocks is bounded to one core period and hold is not checked.
+# path between the two clocks is bounded to one functional core period and hold is not checked.
 set reg_registers  [all_registers -clock clk_reg]
 set core_registers [all_registers -clock clk_core]
-set_max_delay 909 -ignore_clock_latency -from $reg_registers  -to $core_registers
-set_max_delay 909 -ignore_clock_latency -from $core_registers -to $reg_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $reg_registers  -to $core_registers
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to $reg_registers
 set_false_path -hold -from $reg_registers  -to $core_registers
 set_false_path -hold -from $core_registers -to $reg_registers

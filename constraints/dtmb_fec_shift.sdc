@@ -9,6 +9,9 @@ array set clock_period {
 }
 source constraints/dtmb_fec_clocks.sdc
 
+# Crossings and asynchronous inputs: one functional core period
+set crossing_bound 909
+
 # Scan shift
 # While shifting, the tester holds scan_en and scan_mode high: every scan flip-flop takes its scan input, and each
 # domain's reset comes straight from its reset pin.

@@ -7,7 +7,7 @@ set timing_corners $clock_corners
 source flow/libraries.tcl
 set_thread_count $threads
 read_db $::env(FLOW_INPUT)
-read_sdc constraints/dtmb_fec_flow.sdc
+read_sdc $flow_sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -128,7 +128,7 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Port delays now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc constraints/dtmb_fec_flow.sdc
+read_sdc $flow_sdc
 estimate_parasitics -placement
 
 source flow/stage_reports.tcl

@@ -8,7 +8,7 @@ source flow/libraries.tcl
 set_thread_count $threads
 read_db $::env(FLOW_INPUT)
 set ::clock_tree_built 1
-read_sdc constraints/dtmb_fec_flow.sdc
+read_sdc $flow_sdc
 
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -8,7 +8,7 @@ set_thread_count $threads
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $top_module
-read_sdc constraints/dtmb_fec_flow.sdc
+read_sdc $flow_sdc
 
 # Outline
 initialize_floorplan -site $site \

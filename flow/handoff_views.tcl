@@ -205,7 +205,7 @@ set libraries [lmap library [get_libs *] { get_name $library }]
 foreach mode {func shift} {
   set_mode $mode
   define_scene ${mode}_[lindex $timing_corners 0] -mode $mode -liberty $libraries -spef extracted
-  read_sdc constraints/dtmb_fec_$mode.sdc
+  read_sdc ${mode_sdc}_$mode.sdc
   write_sdc -mode $mode $handoff/${top_module}_$mode.sdc
 }
 

@@ -10,6 +10,9 @@ set lib_dir      $platform_dir/lib/NLDM
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+if {"SLVT" in $cell_vts} {
+  read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef $lef_dir/fakeram7_64x256.lef
 read_lef $lef_dir/fakeram_256x128.lef
 
@@ -30,7 +33,7 @@ if {[llength $timing_corners] > 1} {
 set macro_views {fakeram7_64x256 fakeram_256x128}
 foreach corner $timing_corners {
   set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
-  foreach vt {LVT RVT} {
+  foreach vt $cell_vts {
     read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
     read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -60,15 +63,28 @@ foreach corner $timing_corners {
 # Wire parasitics for estimates
 # The platform leaves M8 and M9 without resistance, which stops drop analysis; the extraction rules' values are
 # used instead.
-source $platform_dir/setRC.tcl
+# A level on the updated kit takes its layer RC and rules from kit_views.
+set rc_views [expr {$kit_views eq "" ? $platform_dir : $kit_views}]
+source $rc_views/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Extraction rules of routed wires, one set for every corner
-set extraction_rules $platform_dir/rcx_patterns.rules
+set extraction_rules $rc_views/rcx_patterns.rules
 
 # Cells that repair may not add
 set_dont_use {DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDFL*}
+
+# Cells that the updated kit bans
+if {$kit_views ne ""} {
+  set handle [open $kit_views/dont_use.txt]
+  set banned_patterns [string trim [read $handle]]
+  close $handle
+  set_dont_use $banned_patterns
+}
+if {[info exists level_dont_use]} {
+  set_dont_use $level_dont_use
+}
 
 # Hook of the make include for this stage, where it names one
 if {[info exists ::env(FLOW_HOOK)]} {

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 set_thread_count $threads
 read_db $::env(FLOW_INPUT)
-read_sdc constraints/dtmb_fec_flow.sdc
+read_sdc $flow_sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

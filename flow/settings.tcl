@@ -128,3 +128,17 @@ set route_hold_margin     10
 # supply rails, so they go in after routing.
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set finish_corners        {SS TT FF}
+
+# ---------------------------------------------------------------------------
+# Level
+# ---------------------------------------------------------------------------
+# The frozen design's constraints, thresholds and kit. Another level names
+# its own settings file in FLOW_LEVEL_SETTINGS, read last, which may change
+# any value above and these.
+set flow_sdc    constraints/dtmb_fec_flow.sdc
+set mode_sdc    constraints/dtmb_fec
+set cell_vts    {LVT RVT}
+set kit_views   ""
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)]} {
+  source $::env(FLOW_LEVEL_SETTINGS)
+}

@@ -54,7 +54,7 @@ if {[info exists ::env(CHECK_KIT)]} {
 puts "check_passthrough: layer RC $layer_rc, extraction rules $rules"
 source $layer_rc
 set ::clock_tree_built $routed
-read_sdc constraints/dtmb_fec_func.sdc
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/dtmb_fec_func.sdc"}]
 if {$routed} {
   # The one set of rules serves both corners. Each corner reads the written
   # SPEF, so that both are timed on the same parasitics.

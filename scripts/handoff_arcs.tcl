@@ -145,7 +145,7 @@ proc table_value {template rows point} {
 # ---------------------------------------------------------------------------
 # Layout at one corner, with the full functional constraints
 # ---------------------------------------------------------------------------
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
@@ -156,7 +156,7 @@ read_liberty $lib_dir/fakeram7_64x256.lib
 read_liberty $lib_dir/fakeram_256x128.lib
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R} {
+foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_64x256.lef
@@ -168,7 +168,7 @@ read_def $design
 # reference pins without wires, which moves slacks but no arc, because every
 # arc is measured from the ports.
 set ::clock_tree_built 1
-read_sdc constraints/dtmb_fec_func.sdc
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/dtmb_fec_func.sdc"}]
 read_spef $spef
 
 # Global cell-delay derates as the session holds them, from a written copy
