@@ -49,6 +49,7 @@ switch $::env(FLOW_STAGE) {
   clock_tree   { check_run -allow $corner_messages {placement power_grid clocked} }
   global_route { check_run -allow $corner_messages {placement power_grid clocked} }
   detail_route { check_run -allow $route_messages {placement power_grid routed route_violations antennas clocked} }
+  routed_repair { check_run -allow $route_messages {placement power_grid routed route_violations antennas clocked} }
   finish       { check_run -allow $route_messages {placement power_grid routed route_violations antennas clocked} }
   handoff_views { check_run -allow $route_messages {placement routed clocked} }
   timing_model  { check_run -allow [concat $route_messages LPN-0006] {clocked} }

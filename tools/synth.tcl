@@ -7,11 +7,14 @@ set sources [lrange $argv 3 end]
 file mkdir $out_dir
 set_thread_count $threads
 
+# Level settings: thresholds, kit views, constraints and cells kept out
+source flow/settings.tcl
+
 # Libraries, slow corner
 # The first file sets the units (ps, fF), and the macros' views, which are in ns and pF, come last.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set cell_libs {}
-foreach vt {LVT RVT} {
+foreach vt $cell_vts {
   lappend cell_libs \
     $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
     $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
@@ -25,7 +28,17 @@ read_liberty [list $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram_256x128.lib]
 # Cells kept out
 # DFFHQx4 has no scan twin, and layout swaps each DFFHQN for an SDFH of the same drive. Scan cells, clock gates
 # and latches come only from the RTL or from layout.
-set_dont_use {DFFHQx4_* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL*}
+# A level on the updated kit also keeps out the banned cells, and may name more.
+set dont_use {DFFHQx4_* DFFLQ* DFFLQN* SDF* ICG* DHL* DLL*}
+if {$kit_views ne ""} {
+  set handle [open $kit_views/dont_use.txt]
+  lappend dont_use {*}[string trim [read $handle]]
+  close $handle
+}
+if {[info exists level_dont_use]} {
+  lappend dont_use {*}$level_dont_use
+}
+set_dont_use $dont_use
 
 # Registers as written
 set_register_policy keep
@@ -40,7 +53,7 @@ link_design $top
 set_dont_touch [get_cells -hierarchical *u_icg]
 
 # Functional constraints: the scan controls are held off, so the reset bypass of scan mode is no path here.
-read_sdc -read_dir constraints -read_dir /opt/signoff constraints/dtmb_fec_func.sdc
+read_sdc -read_dir constraints -read_dir /opt/signoff ${mode_sdc}_func.sdc
 
 synthesize -effort medium -stages $out_dir/stages
 
