@@ -5,16 +5,42 @@
 include tools/tools.mk
 
 TOP          := dtmb_fec
-FLOW         ?= build/flow
 ECO          ?= build/eco
 ECO_FINAL    := $(ECO)/final
 KIT          := build/kit_update
 FLOW_THREADS ?= 4
 export FLOW_THREADS
 
+# ---------------------------------------------------------------------------
+# Level
+# ---------------------------------------------------------------------------
+# The frozen design by default. LEVEL=1g25 builds the 1.25 GHz grade from
+# the same RTL on the updated kit, in its own folder, with its own
+# constraints and flow/settings_1g25.tcl, and repairs once more on the
+# extracted wires before finishing.
+LEVEL ?= frozen
+ifeq ($(LEVEL),1g25)
+FLOW        ?= build/1g25
+LEVEL_SDC   := constraints/dtmb_fec_1g25
+LEVEL_FILES := flow/settings_1g25.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+ROUTED_DB    = $(FLOW)/10_routed_repair.odb
+CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
+export FLOW_LEVEL_SETTINGS := flow/settings_1g25.tcl
+export FLOW_KIT            := $(KIT)
+else ifeq ($(LEVEL),frozen)
+FLOW        ?= build/flow
+LEVEL_SDC   := constraints/dtmb_fec
+LEVEL_FILES :=
+ROUTED_DB    = $(FLOW)/9_detail_route.odb
+CHECK_LEVEL :=
+else
+$(error LEVEL is frozen or 1g25, not $(LEVEL))
+endif
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_BASE := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/stage_hook.tcl
+SDC_FILES := $(sort constraints/dtmb_fec_clocks.sdc constraints/dtmb_fec_interfaces.sdc \
+               $(foreach mode,flow func shift,$(LEVEL_SDC)_$(mode).sdc))
+FLOW_BASE := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/stage_hook.tcl $(LEVEL_FILES)
 
 .PHONY: all synth floorplan power_grid scan_swap global_place scan_stitch place \
         clock_tree global_route detail_route finish routed_picture handoff signoff \
@@ -41,8 +67,8 @@ endef
 # ---------------------------------------------------------------------------
 synth: $(FLOW)/synth/$(TOP).v
 
-$(FLOW)/synth.inputs: FORCE
-	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json)
+$(FLOW)/synth.inputs: $(LEVEL_FILES) FORCE
+	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json flow/settings.tcl $(LEVEL_FILES))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.inputs
 	@mkdir -p $(FLOW)/synth
@@ -116,12 +142,18 @@ $(FLOW)/detail_route.inputs: $(FLOW)/8_global_route.odb FORCE
 $(FLOW)/9_detail_route.odb: $(FLOW)/detail_route.inputs
 	$(call layout_stage,detail_route,$(FLOW)/8_global_route.odb,$@)
 
+# Repair on extracted wires (the 1.25 GHz grade)
+$(FLOW)/routed_repair.inputs: $(FLOW)/9_detail_route.odb FORCE
+	@$(call stamp,$(FLOW)/9_detail_route.odb flow/routed_repair.tcl eco/eco_changes.tcl $(ROUTE_BASE))
+$(FLOW)/10_routed_repair.odb: $(FLOW)/routed_repair.inputs
+	$(call layout_stage,routed_repair,$(FLOW)/9_detail_route.odb,$@)
+
 # Fill, final database, DEF and netlist
-$(FLOW)/finish.inputs: $(FLOW)/9_detail_route.odb FORCE
-	@$(call stamp,$(FLOW)/9_detail_route.odb flow/finish.tcl $(ROUTE_BASE))
+$(FLOW)/finish.inputs: $(ROUTED_DB) FORCE
+	@$(call stamp,$(ROUTED_DB) flow/finish.tcl $(ROUTE_BASE))
 $(FINAL)/$(TOP).def: $(FLOW)/finish.inputs
 	@mkdir -p $(FINAL)
-	$(call layout_stage,finish,$(FLOW)/9_detail_route.odb,$(FINAL)/$(TOP).odb)
+	$(call layout_stage,finish,$(ROUTED_DB),$(FINAL)/$(TOP).odb)
 
 # GDS merge of the final DEF with the cells' layouts, by KLayout
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def flow/gds_merge.py
@@ -249,7 +281,7 @@ kit_update: $(KIT)/rcx_patterns.rules
 
 $(KIT)/kit.inputs: FORCE
 	@$(call stamp,eco/kit_update.py)
-$(KIT)/rcx_patterns.rules: $(KIT)/kit.inputs
+$(KIT_VIEWS) &: $(KIT)/kit.inputs
 	python3 -B eco/kit_update.py --out $(KIT)
 
 # Runs one ECO stage: script, input database, output database
@@ -354,6 +386,7 @@ ifeq ($(CHECK_ON),routed)
 CHECK_NETLIST := $(FLOW)/final/$(TOP).v
 CHECK_DEF     := $(FLOW)/final/$(TOP).def
 CHECK_GDS     := $(FLOW)/final/$(TOP).gds
+CHECK_KIT     := $(CHECK_LEVEL)
 else ifeq ($(CHECK_ON),eco)
 CHECKS        := $(ECO)/checks
 CHECK_NETLIST := $(ECO_FINAL)/$(TOP).v
@@ -364,6 +397,7 @@ else
 CHECK_NETLIST := $(FLOW)/6_detail_place.v
 CHECK_DEF     := $(FLOW)/$(TOP)_placed.def
 CHECK_GDS     :=
+CHECK_KIT     := $(CHECK_LEVEL)
 endif
 
 # ECO reserve from the specification (section 13): setup margin in ps and free
