@@ -27,6 +27,7 @@ ROUTED_DB    = $(FLOW)/10_routed_repair.odb
 CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := flow/settings_1g25.tcl
 export FLOW_KIT            := $(KIT)
+export FLOW_FLAVOURS       := L R SL
 else ifeq ($(LEVEL),frozen)
 FLOW        ?= build/flow
 LEVEL_SDC   := constraints/dtmb_fec

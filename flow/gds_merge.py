@@ -11,20 +11,14 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 def_file = os.environ["FLOW_DEF"]
 gds_file = os.environ["FLOW_GDS"]
 
-lef_files = [
-    os.path.join(platform, "lef", name)
-    for name in (
-        "asap7_tech_1x_201209.lef",
-        "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef",
-        "fakeram7_64x256.lef",
-        "fakeram_256x128.lef",
-    )
-]
-cell_gds_files = [
-    os.path.join(platform, "gds", name)
-    for name in ("asap7sc7p5t_28_L_220121a.gds", "asap7sc7p5t_28_R_220121a.gds")
-]
+# Threshold flavours of the cell libraries: L and R, and SL for a level
+# that uses SLVT cells
+flavours = os.environ.get("FLOW_FLAVOURS", "L R").split()
+
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in flavours]
+lef_files += [os.path.join(platform, "lef", name) for name in ("fakeram7_64x256.lef", "fakeram_256x128.lef")]
+cell_gds_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds") for flavour in flavours]
 # The fakeram macros have no layout in the kit, so they stay empty cells
 # (black boxes) under their LEF names.
 black_boxes = {"fakeram7_64x256", "fakeram_256x128"}
@@ -81,8 +75,10 @@ empty = sorted(
 if missing or empty:
     sys.exit(f"gds_merge: masters without a layout: {missing + empty}")
 
+# No write date in the records, so that a rebuild gives the same bytes
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 save.select_all_cells()
 layout.write(gds_file, save)
 print(f"gds_merge: {top.name}, {len(masters)} masters, {top.child_instances()} instances, dbu {layout.dbu} um")
