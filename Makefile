@@ -176,6 +176,10 @@ $(FINAL)/$(TOP)_routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 # routed database in HANDOFF_FROM. Each Liberty view is written in a session
 # of its own. Logs, stamps and the abstract as first written go to
 # $(HANDOFF)/run.
+ifeq ($(LEVEL),1g25)
+HANDOFF_FROM    ?= $(FINAL)
+HANDOFF         ?= $(FLOW)/handoff
+endif
 HANDOFF_FROM    ?= $(ECO_FINAL)
 HANDOFF_RULES   ?= $(KIT)/rcx_patterns.rules
 HANDOFF         ?= $(ECO)/handoff
@@ -257,12 +261,38 @@ SIGNOFF_FLAGS   ?=
 OWN_CHECKS      ?= check_layout check_scan check_reset check_slvt check_passthrough eco_margin
 ECO_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-signoff: finish eco eco_equivalence
+GRADE            := build/1g25
+GRADE_THREADS    ?= 6
+GRADE_SIGNOFF_OUT ?= build/signoff/$(TOP)_1g25
+GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
+
+.PHONY: signoff_frozen signoff_eco signoff_1g25 grade
+
+# The three levels' runs are independent once the ECO database is built, so
+# make -j 3 signoff runs them side by side.
+signoff: signoff_frozen signoff_eco signoff_1g25
+
+signoff_frozen: finish
 	status=0; \
 	signoff run signoff/$(TOP).toml -D flow=$(FLOW) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) CHECK_ON=routed || status=1; \
+	exit $$status
+
+signoff_eco: eco eco_equivalence
+	status=0; \
 	signoff run signoff/$(TOP)_eco.toml -D flow=$(FLOW) -D eco=$(ECO) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) CHECK_ON=eco || status=1; \
+	exit $$status
+
+# The 1.25 GHz grade, from synthesis, held by its [frozen] table to the ECO
+# database's ports, pins and outline
+grade: $(KIT_VIEWS)
+	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) FLOW_THREADS=$(GRADE_THREADS) finish
+
+signoff_1g25: grade eco
+	status=0; \
+	signoff run signoff/$(TOP)_1g25.toml -D flow=$(GRADE) -D eco=$(ECO) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) -k $(GRADE_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

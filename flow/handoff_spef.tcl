@@ -11,7 +11,11 @@ set lef_dir      $platform_dir/lef
 set_thread_count $::env(FLOW_THREADS)
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach name {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram7_64x256 fakeram_256x128} {
+set flavours [expr {[info exists ::env(FLOW_FLAVOURS)] ? $::env(FLOW_FLAVOURS) : {L R}}]
+foreach flavour $flavours {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach name {fakeram7_64x256 fakeram_256x128} {
   read_lef $lef_dir/$name.lef
 }
 read_def $::env(FLOW_DEF)

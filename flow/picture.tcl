@@ -4,8 +4,10 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set flavours [expr {[info exists ::env(FLOW_FLAVOURS)] ? $::env(FLOW_FLAVOURS) : {L R}}]
+foreach flavour $flavours {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
 read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(FLOW_DEF)

@@ -33,3 +33,10 @@ set routed_hold_margin   16
 set routed_max_displacement {20 4}
 set routed_route_calls   3
 
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+# Rows that hold SLVT cells need SLVT fill, since the filler takes each
+# gap's flavour from its neighbours.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
