@@ -210,13 +210,14 @@ foreach net {VDD VSS} {
 # ---------------------------------------------------------------------------
 # Follows each chain from scan_in through buffers and inverters to the SI pins
 # and on from each QN, and holds it to one clock, whole synchronizers and its
-# own port. Repair puts inverters into chains too.
+# own port. Repair puts inverters into chains too, clock inverters (CKINVDC)
+# among them.
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV|CKINVDC)} [[$inst getMaster] getName]]} {
       set found [concat $found [loads [[$inst findITerm Y] getNet]]]
     } else {
       lappend found $iterm

@@ -37,7 +37,7 @@ def reached(net, inverted=0):
         cell = instances[name][0]
         if re.match(r'(BUF|HB|=)', cell) and pin == 'A':
             found += reached(instances[name][1]['Y'], inverted)
-        elif re.match(r'INV', cell) and pin == 'A':
+        elif re.match(r'(INV|CKINVDC)', cell) and pin == 'A':
             found += reached(instances[name][1]['Y'], inverted ^ 1)
         elif re.match(r'SDF', cell) and pin == 'SI':
             found.append((name, inverted))
