@@ -1,8 +1,6 @@
 # ---------------------------------------------------------------------------
-# dtmb_fec_common.toml : sign-off settings shared by the frozen design and ECO
+# dtmb_fec_common.toml : sign-off settings shared by every level
 # ---------------------------------------------------------------------------
-
-design = "design.json"
 
 # ---------------------------------------------------------------------------
 # Macros
@@ -16,20 +14,6 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-# Functional at every corner. Shift runs every clock at 10 ns, where setup
-# is far from binding, so it is timed at the slow and the fast corner.
-[[mode]]
-name = "func"
-sdc  = ["constraints/dtmb_fec_func.sdc"]
-
-[[mode]]
-name    = "shift"
-sdc     = ["constraints/dtmb_fec_shift.sdc"]
-corners = ["SS", "FF"]
 
 # ---------------------------------------------------------------------------
 # Scan
