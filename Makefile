@@ -117,6 +117,14 @@ $(FLOW)/detail_place.inputs: $(FLOW)/5_scan_stitch.odb FORCE
 $(FLOW)/6_detail_place.odb: $(FLOW)/detail_place.inputs
 	$(call layout_stage,detail_place,$(FLOW)/5_scan_stitch.odb,$@)
 
+# The stitched database as DEF, for the sign-off command's early run
+.PHONY: stitched_def
+stitched_def: $(FLOW)/$(TOP)_stitched.def
+
+$(FLOW)/$(TOP)_stitched.def: $(FLOW)/5_scan_stitch.odb flow/stitched_def.tcl
+	FLOW_INPUT=$< FLOW_OUTPUT=$@ $(LAYOUT) flow/stitched_def.tcl > $(FLOW)/logs/stitched_def.log 2>&1 \
+	  || { tail -20 $(FLOW)/logs/stitched_def.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ---------------------------------------------------------------------------
@@ -241,7 +249,7 @@ $(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF)/$(TOP)_model.sdc fl
 HANDOFF_CORNER ?= SS
 
 handoff_arcs: $(HANDOFF)/$(TOP)_$(HANDOFF_CORNER).lib
-	CHECK_DESIGN=$(HANDOFF_FROM)/$(TOP).def CHECK_CORNER=$(HANDOFF_CORNER) CHECK_LIBERTY=$< \
+	$(CHECK_LEVEL) CHECK_DESIGN=$(HANDOFF_FROM)/$(TOP).def CHECK_CORNER=$(HANDOFF_CORNER) CHECK_LIBERTY=$< \
 	  CHECK_SPEF=$(HANDOFF)/$(TOP)_$(HANDOFF_CORNER).spef $(CHECK_TOOL) scripts/handoff_arcs.tcl \
 	  > $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log 2>&1 \
 	  || { grep -v WARNING $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log | tail -30; exit 1; }
@@ -266,7 +274,7 @@ GRADE_THREADS    ?= 6
 GRADE_SIGNOFF_OUT ?= build/signoff/$(TOP)_1g25
 GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-.PHONY: signoff_frozen signoff_eco signoff_1g25 grade
+.PHONY: signoff_frozen signoff_eco signoff_1g25 grade release
 
 # The three levels' runs are independent once the ECO database is built, so
 # make -j 3 signoff runs them side by side.
@@ -293,6 +301,23 @@ signoff_1g25: grade eco
 	status=0; \
 	signoff run signoff/$(TOP)_1g25.toml -D flow=$(GRADE) -D eco=$(ECO) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) -k $(GRADE_OWN_CHECKS) CHECK_ON=routed || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# Every level from synthesis, signed off with the release bars, with its own
+# checks and the hand-off views. The frozen and grade flows run side by side
+# (8 and 6 threads). One sign-off run holds about 12 GB of its own beside
+# 2 to 3 GB for each parallel check, so the frozen design and the ECO are
+# signed off side by side at 4 checks each, and the grade after them at 8.
+release:
+	$(MAKE) -j 3 finish eco eco_equivalence grade
+	status=0; \
+	$(MAKE) -j 2 signoff_frozen signoff_eco SIGNOFF_FLAGS="--release -j 4" || status=1; \
+	$(MAKE) signoff_1g25 SIGNOFF_FLAGS="--release -j 8" || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -7,24 +7,31 @@
 cd "$(dirname "$0")/.."
 threads=${FLOW_THREADS:-8}
 log_dir=build/ci
+results=$log_dir/steps.txt
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=""
+: > "$results"
 
+# The run is held to $threads processors. The bench and the two layouts run
+# side by side on them, each layout on half of the threads.
+processors=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
+taskset -pc "$processors" $$ > /dev/null || exit 1
+half=$(( threads > 1 ? threads / 2 : 1 ))
+
+# Each step's result goes out in one write, because steps of different lanes
+# finish at the same time.
 step() {
   local name=$1
   shift
   local started=$SECONDS
+  local report
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS  %-14s %4d s\n' "$name" $((SECONDS - started))
+    report=$(printf 'PASS  %-14s %4d s' "$name" $((SECONDS - started)))
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    printf 'FAIL  %-14s %4d s   (%s)\n' "$name" $((SECONDS - started)) "$log_dir/$name.log"
-    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    report=$(printf 'FAIL  %-14s %4d s   (%s)\n' "$name" $((SECONDS - started)) "$log_dir/$name.log"
+             tail -15 "$log_dir/$name.log" | sed 's/^/      /')
   fi
+  printf '%s\n' "$report"
+  printf '%s\n' "${report%%$'\n'*}" >> "$results"
 }
 
 lanes=$(sed -n 's/.*localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/dtmb_fec_pkg.sv)
@@ -34,18 +41,39 @@ step model        python3 model/test_model.py
 step schedule     python3 model/check_schedule.py --lanes "$lanes"
 step generated    sh -c 'python3 model/gen_tables.py && python3 model/schedule.py --lanes '"$lanes"' && python3 model/make_cases.py && git diff --exit-code --stat rtl/generated tests/cases'
 
-# Kit update views, and the banned-cell map against the committed one
-step kit_update   python3 eco/kit_update.py --out "$log_dir/kit_update"
-step cell_map     sh -c 'python3 eco/make_cell_map.py --out '"$log_dir"'/cell_map.tsv && diff -u eco/cell_map.tsv '"$log_dir"'/cell_map.tsv'
-
 # Sign-off on the sources
-step bench        signoff run signoff/dtmb_fec.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+step bench        signoff run signoff/dtmb_fec.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench &
+pids=$!
 
-# Layout through detailed placement, with the stage checks, the proof and the floorplan check
-step flow         make place FLOW_THREADS="$threads"
-step equivalence  make equivalence FLOW_THREADS="$threads"
-step floorplan    make check_floorplan
-step early        signoff run signoff/dtmb_fec.toml --early build/flow/dtmb_fec_placed.def --out build/signoff/ci_early
+# Frozen design through detailed placement, with the stage checks, the proof and the floorplan check
+(
+  step flow         make place FLOW_THREADS="$half"
+  step equivalence  make equivalence FLOW_THREADS="$half"
+  step floorplan    make check_floorplan
+  step early        signoff run signoff/dtmb_fec.toml -j "$half" --early build/flow/dtmb_fec_placed.def --out build/signoff/ci_early
+) &
+pids="$pids $!"
 
+# Kit update views and the banned-cell map against the committed one. Then
+# the 1.25 GHz grade: its generated design description, which the sign-off
+# command reads with the updated kit views, the flow through scan stitching
+# with the stage checks, and the early run on the stitched DEF.
+(
+  step kit_update   python3 eco/kit_update.py --out "$log_dir/kit_update"
+  step cell_map     sh -c 'python3 eco/make_cell_map.py --out '"$log_dir"'/cell_map.tsv && diff -u eco/cell_map.tsv '"$log_dir"'/cell_map.tsv'
+  step grade_design sh -c 'python3 scripts/grade_design.py --out '"$log_dir"'/dtmb_fec_1g25.json && diff -u designs/dtmb_fec_1g25.json '"$log_dir"'/dtmb_fec_1g25.json && make kit_update && signoff run signoff/dtmb_fec_1g25.toml -j 1 --only lock,design --out build/signoff/ci_design_1g25'
+  step grade_flow   make LEVEL=1g25 scan_stitch FLOW_THREADS="$half"
+  step grade_early  sh -c 'make LEVEL=1g25 stitched_def && signoff run signoff/dtmb_fec_1g25.toml -j '"$half"' --early build/1g25/dtmb_fec_stitched.def --out build/signoff/ci_early_1g25'
+) &
+pids="$pids $!"
+
+# A lane that ends on a signal leaves steps unreported, so it counts as a failure.
+lost=0
+for pid in $pids; do
+  wait "$pid" || lost=$((lost + 1))
+done
+
+passed=$(grep -c '^PASS' "$results")
+failed=$(( $(grep -c '^FAIL' "$results") + lost ))
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
