@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# path_classes.tcl : worst setup and hold by path class
+# ---------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set design       $::env(CHECK_DESIGN)
+set corner       [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# ---------------------------------------------------------------------------
+# Views, layout and constraints
+# ---------------------------------------------------------------------------
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/fakeram_256x128.lib
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_def $design
+
+# A routed layout comes with its SPEF and a built tree; a placed one gets
+# the placement estimate with ideal clocks.
+set layer_rc [expr {[info exists ::env(CHECK_KIT)] ? "$::env(CHECK_KIT)/setRC.tcl" : "$platform_dir/setRC.tcl"}]
+source $layer_rc
+set routed [info exists ::env(CHECK_SPEF)]
+set ::clock_tree_built $routed
+read_sdc $::env(CHECK_SDC)
+if {$routed} {
+  read_spef $::env(CHECK_SPEF)
+  set parasitics "SPEF $::env(CHECK_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# ---------------------------------------------------------------------------
+# Classes
+# ---------------------------------------------------------------------------
+# Each class is a set of find_timing_paths options: register endpoints of a
+# unit, or paths from or to ports and macros.
+set macros       [get_cells -quiet *u_macro]
+set macro_output [get_pins -quiet -of_objects $macros -filter "direction == output"]
+set macro_input  [get_pins -quiet -of_objects $macros -filter "direction == input"]
+set classes [list \
+  "layer scheduler"         [list -to [get_pins -quiet u_decoder.u_scheduler.*/D]] \
+  "BCH log"                 [list -to [get_pins -quiet u_bch_log.*/D]] \
+  "output stage"            [list -to [get_pins -quiet u_output.*/D]] \
+  "from ts_tready"          [list -from [get_ports ts_tready]] \
+  "to stream outputs"       [list -to [get_ports {ts_tvalid ts_tdata* ts_tkeep* ts_tlast ts_tid* ts_tuser}]] \
+  "from LLR inputs"         [list -from [get_ports {llr_valid llr_data* llr_channel* llr_rate* llr_qam* llr_frame_start}]] \
+  "to llr_ready"            [list -to [get_ports llr_ready]] \
+  "rotator and lane array"  [list -to [get_pins -quiet {u_decoder.u_rotator.*/D u_decoder.u_lanes.*/D}]] \
+  "from macro outputs"      [list -from $macro_output] \
+  "to macro inputs"         [list -to $macro_input] \
+  "all clk_core"            [list -path_group clk_core] \
+]
+
+proc worst_slack {kind options} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 {*}$options] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+puts "design       $design ($parasitics, corner $corner)"
+puts [format "%-24s %10s %10s" class "setup ps" "hold ps"]
+set empty 0
+foreach {name options} $classes {
+  set setup [worst_slack max $options]
+  set hold  [worst_slack min $options]
+  if {$setup eq ""} {
+    incr empty
+    puts [format "%-24s %10s %10s" $name - -]
+    continue
+  }
+  puts [format "%-24s %10.1f %10.1f" $name $setup $hold]
+}
+if {$empty} {
+  puts "path_classes: FAIL, $empty classes hold no timed path"
+  exit 1
+}
+puts "path_classes: done"
