@@ -29,17 +29,20 @@ read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $design
 
-# A routed layout comes with its SPEF and a built tree; a placed one gets
-# the placement estimate with ideal clocks.
+# A routed layout comes with its SPEF and a built tree, and the SPEF goes
+# first, so that the port delays take their reference pins from the mean
+# clock arrival on the extracted wires, as in sign-off. A placed one gets the
+# placement estimate with ideal clocks.
 set layer_rc [expr {[info exists ::env(CHECK_KIT)] ? "$::env(CHECK_KIT)/setRC.tcl" : "$platform_dir/setRC.tcl"}]
 source $layer_rc
 set routed [info exists ::env(CHECK_SPEF)]
 set ::clock_tree_built $routed
-read_sdc $::env(CHECK_SDC)
 if {$routed} {
   read_spef $::env(CHECK_SPEF)
+  read_sdc $::env(CHECK_SDC)
   set parasitics "SPEF $::env(CHECK_SPEF)"
 } else {
+  read_sdc $::env(CHECK_SDC)
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
