@@ -6,8 +6,9 @@ The specification was reviewed before the RTL from the requirements and the
 specification alone. Each finding is a failing case worked through the design,
 with its severity, the fix now in the specification and the test or run that
 covers it. Rows R1 to R12 come from that review and rows S1 to S5 from a
-second reading of the specification. The table names the covering runs and
-reports no results.
+second reading of the specification. Rows D1 to D4 come from the review of
+the 1.25 GHz grade (Table 2). The tables name the covering runs and report no
+results.
 
 Severity is high where the block would send wrong data or miss a limit, medium
 where the fault needs a special case or a later flow step, and low where a
@@ -194,3 +195,71 @@ Two further runs cover the behaviour around these fixes. +test=backpressure
 holds ts_tready low over 12 rate-0.8 codewords, so the hard-decision buffer
 fills and llr_ready stays low at beat 0. Equivalence proves each netlist of
 the flow equal to the RTL.
+
+
+Speed grade 1.25 GHz
+====================
+
+The 1.25 GHz grade (specification, section 16) was reviewed from the
+requirements, the grade's specification and the limits of both grades alone,
+for faults against the budgets. Table 2 gives its findings, with the fix or
+the reason for none.
+
+.. list-table:: Table 2. Findings for the 1.25 GHz grade
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The LLR and stream outside delays were first scaled with the period,
+       to 317 ps and 361 ps, which leaves 458 ps inside the block for an LLR
+       port path. The chip's wiring does not shorten, so a demapper that uses
+       its specified 360 ps meets that block at 360 + 458 + 25 = 843 ps, 43 ps
+       over 800 ps (the stream is 49 ps over). Both sides sign off and the
+       chip fails.
+     - high
+     - The grade keeps the specification's 360 ps and 410 ps, and every LLR
+       and stream port path keeps 109 ps less inside the block. The path from
+       ts_tready into the output stage's skid register, at +39.7 ps in
+       release 1.0's ECO (run eco_02), is 69.3 ps short at 800 ps, and it is
+       closed by synthesis and repair at the real period.
+     - sign-off slack and sdc checks of dtmb_fec_1g25 in func at SS and FF,
+       check_passthrough, the port paths in the record of run grade_02
+   * - D2
+     - The whole grid was frozen while power rises 13.6 % with the clock and
+       SLVT cells leak far more than LVT. A block above 2.64 % in release 1.0
+       would cross 3 % from the clock alone, with no fix left, and the chip's
+       share of the drop shrinks without the chip being told.
+     - medium
+     - Release 1.0's drops (1.52 % on VDD and 1.45 % on VSS, run eco_02)
+       are stated. Only the M9 supply pins and the bump pattern are kept,
+       and straps below M9 may be added. The integration notes give the
+       grade's current per rail and the share of the 3 % that it leaves to
+       the chip.
+     - sign-off IR check of dtmb_fec_1g25, integration notes, section on the
+       1.25 GHz grade
+   * - D3
+     - The die-area goal passes a rotated die (222.480 um x 240.192 um, the
+       same area) or a smaller one, and either breaks the chip's floorplan
+       and pin edges.
+     - low
+     - The grade's sign-off configuration has a [frozen] table that starts
+       from release 1.0's ECO database and keeps ports, pins, pin order and
+       outline.
+     - frozen check of dtmb_fec_1g25, check_layout against the frozen
+       design's floorplan
+   * - D4
+     - The cell limit of 100,000 with the sign-off command's size ratio of
+       1.5 passes a netlist of up to 150,000 synthesized cells, 2.5 times
+       release 1.0's 61,047.
+     - low
+     - No fix. The limit is the specification's 50,000-instance estimate
+       doubled, as for release 1.0. Every run record of the grade gives its
+       synthesized cell count beside release 1.0's 61,047, and growth of
+       more than 10 % needs a cause.
+     - synthesized cells beside release 1.0's 61,047 in every run record of
+       the grade, from run grade_01 on

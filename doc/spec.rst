@@ -21,6 +21,9 @@ posterior bus between the macros, the rotator and the lanes, so the block is
 not split. Ports, registers and the behaviour seen at them are given in the
 dtmb_fec interface document, and this specification does not repeat them.
 
+A faster grade of the block, dtmb_fec_1g25, runs clk_core at 1.25 GHz with
+the same RTL, die and pins. Section 16 gives what it changes.
+
 
 1. Design
 =========
@@ -754,7 +757,8 @@ The specification allows SLVT cells up to 32 % of the cells and LVT without
 limit. Synthesis and repair use the LVT and RVT libraries alone, because the
 placed design meets timing without SLVT, so the SLVT share is 0.0 % (check_slvt
 on the placed and routed 43-lane databases). SLVT remains available to the
-ECO within the limit.
+ECO within the limit. The 1.25 GHz grade uses SLVT cells in its logic
+(section 16.3).
 
 
 13. Kit update and ECO
@@ -900,3 +904,161 @@ the core) with an aspect ratio of at most 1.3 (section 9.1).
 Later changes to the RTL need a reason from a report, a review finding or a
 failing test, given in the commit message. Changes to the testbench, the
 cases and the layout scripts go on.
+
+
+16. Speed grade 1.25 GHz
+========================
+
+16.1 Grade
+----------
+
+Release 1.0 holds two levels of one design, the frozen design on the
+original kit and its kit-update ECO. The 1.25 GHz grade is a third level,
+dtmb_fec_1g25, for chips that run clk_core at 1.25 GHz. It is implemented
+afresh from synthesis on the updated kit, because that is the kit of new
+tape-outs, and it is not an ECO of release 1.0's database. Release 1.0's two
+levels are not changed by the grade.
+
+The grade replaces release 1.0 in the chip without any change to the chip. It
+keeps the following from release 1.0:
+
+* the RTL, frozen at commit 14b595f with LANES = 43, and the testbench with
+  its test cases
+* the die of 240.192 um x 222.480 um (Table 17)
+* the macro placement and orientation (section 9.2)
+* the pins, their layers and the pin order (section 9.4)
+* the M9 supply pins and the bump pattern that the IR analysis assumes
+
+The chip's floorplan and bump map therefore take either grade. Straps below
+M9 may be added inside the block, but only if the grade's IR drop needs them.
+
+16.2 Targets
+------------
+
+Table 18 gives the grade's targets beside those of release 1.0. A target
+that the table does not list is release 1.0's.
+
+.. table:: Table 18. Targets of the grade
+
+   ========================================  ======================  ====================
+   Target                                    Release 1.0             Grade 1.25 GHz
+   ========================================  ======================  ====================
+   clk_core period at SS, 0.63 V, 100 C      909 ps                  800 ps
+   setup and hold uncertainty                25 ps, 8 ps             25 ps, 8 ps
+   clk_fab, clk_reg, shift mode              1.25 ns, 10 ns, 10 ns   same
+   crossings and asynchronous inputs         909 ps                  800 ps
+   LLR outside delay, left inside            360 ps, 524 ps          360 ps, 415 ps
+   stream outside delay, left inside         410 ps, 474 ps          410 ps, 365 ps
+   pass-through, register port               650 ps, 4 ns            same
+   fakeram7_64x256 power for IR              3 mW                    3.41 mW
+   fakeram_256x128 power for IR              4 mW                    4.55 mW
+   cycles per codeword at the cap            at most 50,000          at most 50,000
+   SLVT share of the cells                   at most 32 %            at most 32 %
+   static IR drop                            3 % per rail            3 % per rail
+   die, pins, pin order, M9 supply pins      fixed at RTL freeze     release 1.0's
+   banned cells in netlist and GDS           none in the ECO         none
+   kit                                       original, then ECO      updated
+   ========================================  ======================  ====================
+
+The period is 1 / 1.25 GHz = 800 ps. Paths that cross between clocks and
+paths from the asynchronous reset inputs are still held to one clk_core
+period (section 7), which is now 800 ps.
+
+The outside delays of the LLR and stream interfaces stay at 360 ps and
+410 ps, because the chip's wiring to the demapper cluster and to the stream
+mux does not become shorter with the clock. Scaling them with the period
+would leave the demapper less than the 360 ps that it is specified to use.
+Each port path of these two interfaces therefore keeps 109 ps less inside
+the block than in release 1.0. With the 25 ps setup uncertainty, as in
+Table 11, the LLR ingest has 800 - 360 - 25 = 415 ps inside and the stream
+800 - 410 - 25 = 365 ps.
+
+The IR analysis scales the macros' power with the clock, 3 mW x 1.25 / 1.1
+= 3.41 mW for each fakeram7_64x256 and 4 mW x 1.25 / 1.1 = 4.55 mW for each
+fakeram_256x128. The ten macros then draw 40.9 mW instead of 36 mW.
+
+The limit on cycles per codeword stays at 50,000, because the RTL is the
+same. The 33,942 cycles of the workload run at rate 0.4 and the cap (run
+place_02) take 27.2 us at 1.25 GHz, against 30.9 us at 1.1 GHz.
+
+The SLVT share and the static IR drop keep their limits, and both are
+harder to meet than in release 1.0. The cells' power rises about 14 % with
+the clock (1.25 / 1.1 = 1.136), SLVT cells leak far more than LVT cells, and
+release 1.0's ECO already drops 1.52 % on VDD and 1.45 % on VSS (run
+eco_02).
+
+16.3 Kit and threshold flavours
+-------------------------------
+
+The grade uses the updated kit of section 13 from synthesis on. The banned
+cells (every xp33 cell, and XOR2xp5 and XNOR2xp5 in R, L and SL) are
+dont-use in synthesis and in every repair step. The flow and sign-off take
+the updated layer RC and extraction rules, with wire capacitance 10 % higher
+on M1 to M5 and 5 % higher on M6 and M7, at every corner. The grade needs no
+cell map, because no banned cell is ever placed.
+
+SLVT cells are used beside LVT and RVT, in logic only. Flip-flops, latches
+and clock gates stay LVT and RVT, because an SLVT flip-flop gains little
+setup and costs hold at FF, and the 17,888 flip-flops alone are 29 % of the
+synthesized cells.
+
+16.4 Implementation
+-------------------
+
+Table 19 lists the files of the grade. Everything else is release 1.0's.
+
+.. table:: Table 19. Files of the grade
+
+   ===================================  =====================================================
+   File                                 Content
+   ===================================  =====================================================
+   constraints/dtmb_fec_1g25_func.sdc   functional mode, clk_core at 800 ps
+   constraints/dtmb_fec_1g25_shift.sdc  shift mode at 10 ns, crossings held to 800 ps
+   constraints/dtmb_fec_1g25_flow.sdc   constraints of the layout flow
+   flow/settings_1g25.tcl               kit views, threshold flavours and repair after
+                                        routing, read after flow/settings.tcl
+   signoff/dtmb_fec_1g25.limits.toml    the specification's limits for the grade
+   signoff/dtmb_fec_1g25.toml           sign-off configuration with the [frozen] table
+   ===================================  =====================================================
+
+``make LEVEL=1g25`` builds the grade from the same RTL in its own folder,
+build/1g25. The stages are release 1.0's, with one more step after detailed
+routing that repairs setup and hold on the flow's extraction of the routed
+wires at SS and FF. Hold is repaired there with a margin of 16 ps, the
+difference between the flow's extraction and sign-off's that release 1.0
+derived (section 13.1), because SLVT cells make hold at FF harder to meet.
+
+The sign-off configuration includes the grade's limits and takes the updated
+extraction rules at every corner. Its [frozen] table starts from release
+1.0's ECO database and keeps the ports, pins, pin order and outline, because
+the die-area goal alone would pass a rotated or a smaller die.
+
+Every clk_core path loses 109 ps of slack at the shorter period. Release
+1.0's worst setup path, from ts_tready into the output stage's skid
+register, had +39.7 ps in the ECO database (run eco_02), so the same netlist
+would miss 800 ps by 69.3 ps. The grade closes such paths by synthesis and
+repair at 800 ps, with SLVT cells on the critical paths within the 32 %
+share.
+
+16.5 Results
+------------
+
+Synthesis at 800 ps on the updated kit gives 61,050 cells, three more than
+release 1.0's 61,047, and 3.2 % of them are SLVT cells (run grade_01).
+Table 20 gives the grade's figures beside those of release 1.0's ECO
+database.
+
+.. table:: Table 20. Results of the grade
+
+   ===================================  ===============  ===============  ==================
+   Figure                               Release 1.0      Grade 1.25 GHz   Runs
+   ===================================  ===============  ===============  ==================
+   cells after synthesis                61,047           61,050           place_02, grade_01
+   SLVT share after synthesis           none             3.2 %            place_02, grade_01
+   SLVT share, routed                   0.0 %            3.5 %            eco_02, grade_02
+   setup slack at SS, routed            +39.7 ps         +44.9 ps         eco_02, grade_02
+   setup slack at SS, ts_tready path    +39.7 ps         +47.5 ps         eco_02, grade_02
+   hold slack at FF, routed             +18.6 ps         +17.3 ps         eco_02, grade_02
+   static IR drop, VDD                  1.52 %           1.39 %           eco_02, grade_02
+   static IR drop, VSS                  1.45 %           1.51 %           eco_02, grade_02
+   ===================================  ===============  ===============  ==================
