@@ -23,7 +23,8 @@ eco_02, and the block's own checks on that database carry the same label.
 The views handed to the chip are built from the ECO database. The ECO keeps
 the frozen design's ports, pins, pin order, outline and clock tree
 (specification, section 13), and the frozen check of run eco_02 found none of
-them changed, so sections 2 to 4 hold for both databases.
+them changed, so sections 2 to 4 hold for both databases. Section 13 gives
+the 1.25 GHz grade, a second layout of the block on the updated kit.
 
 
 1. Outline
@@ -642,3 +643,113 @@ The figures of these notes have the following limits:
   The block decodes these codes and not a DTMB broadcast. The standard's
   matrices go into the generated schedule ROM without a change of structure,
   but they change the netlist, so the views are then built again.
+
+
+13. The 1.25 GHz grade
+======================
+
+The 1.25 GHz grade, dtmb_fec_1g25, is a second layout of the same block for
+chips that run clk_core at 1.25 GHz (specification, section 16). It was
+synthesized afresh on the updated kit and signed off in run grade_02, and its
+hand-off views are built in build/1g25/handoff (run handoff_02). It has the
+same RTL, cell name, die, macro placement, pins, pin order, M9 supply pins and
+scan chains as the ECO database, so sections 1 to 5, 7 and 10 hold for it
+with the figures below, and a chip takes either grade in the same floorplan
+and bump map.
+
+13.1 What changes for the chip
+------------------------------
+
+Table 15 lists what differs from the ECO database.
+
+.. table:: Table 15. The grade against the ECO database
+
+   =================================  ======================  ======================
+   Figure                             ECO, eco_02             Grade, grade_02
+   =================================  ======================  ======================
+   clk_core period                    909 ps (1.1 GHz)        800 ps (1.25 GHz)
+   clk_core latency, SS               306.9 ps                332.2 ps
+   clk_core latency, TT / FF          231.5 / 188.6 ps        249.6 / 203.0 ps
+   clk_core port skew, SS             11.7 ps (limit 45.5)    18.0 ps (limit 40.0)
+   clk_fab latency, SS                195.9 ps                190.9 ps
+   clk_reg latency, SS                60.5 ps                 63.6 ps
+   Standard cells, routed             85,283, no SLVT         79,082, 3.5 % SLVT
+   Power at the workload, TT          114.6 mW                129.3 mW
+   Current per rail at 0.70 V         164 mA                  185 mA
+   IR drop in the block, VDD / VSS    1.52 / 1.45 %           1.39 / 1.51 %
+   Left to the chip, VDD / VSS        1.48 / 1.55 %           1.61 / 1.49 %
+   Liberty views                      build/eco/handoff       build/1g25/handoff
+   =================================  ======================  ======================
+
+The outside delays of the LLR and stream ports are the specification's 360 ps
+and 410 ps in both grades, so the demapper cluster and the stream mux keep
+their budgets. Inside the block these port paths have 109 ps less, and the
+worst of them met 800 ps with +44.9 ps (llr_channel[0]) and +47.5 ps
+(ts_tready) at SS.
+
+13.2 Power and IR drop
+----------------------
+
+Table 16 gives the grade's power at TT with the activity of the workload
+run, which took 137.5 us at 800 ps for the same codewords as in section 9.
+
+.. table:: Table 16. Power of the grade at the workload, TT (mW)
+
+   ==========================  ======  ========
+   Group                       eco_02  grade_02
+   ==========================  ======  ========
+   sequential                  27.2    30.7
+   combinational               9.0     9.8
+   clock network               10.5    12.0
+   SRAM macros (estimate)      67.8    76.9
+   total                       114.6   129.3
+   leakage, within the total   1.3     1.3
+   ==========================  ======  ========
+
+Eight instances of the grade draw about 1,035 mW at this workload, 185 mA
+for each instance at 0.70 V. The IR analysis of the grade takes the macros
+at 3.41 mW and 4.55 mW, the specification's figures scaled with the clock.
+The block drops 1.39 % (9.76 mV) on VDD and 1.51 % (10.58 mV) on VSS, both
+worst at the macro clock buffer clkbuf_macro_4 at (57.67, 64.0) um, so the
+chip's grid may drop 1.61 % (11.24 mV) on VDD and 1.49 % (10.42 mV) on VSS
+between its supply and the bumps at the block. The VSS share is 0.06 % less
+than the ECO database leaves. The chip's own drop also grows with its
+clock, so a chip that moves to 1.25 GHz checks its grid against these
+shares, not against those of Table 11.
+
+13.3 Pass-through
+-----------------
+
+Table 17 gives the pass-through margins of the grade, as check_passthrough
+measured them with the updated rules.
+
+.. table:: Table 17. Pass-through timing of the grade (ps)
+
+   ===================================  ======  ========
+   Figure                               eco_02  grade_02
+   ===================================  ======  ========
+   input, setup margin at SS            359.4   359.6
+   output, setup margin at SS           322.8   260.7
+   input, hold margin at FF             18.6    21.9
+   output, hold margin at FF            57.2    57.8
+   ===================================  ======  ========
+
+The output uses 314.3 ps of its 575 ps and the input 215.4 ps, so a chain of
+the grade leaves the top 695.3 ps for each hop (757.2 ps with the ECO
+database). For hold the hop holds with any wire delay while clk_fab reaches
+instance n+1 no more than 79.7 ps after instance n. A chain is built of one
+grade only, since the hop figures of section 5.3 are measured for equal
+instances.
+
+13.4 Liberty views
+------------------
+
+The grade's views have the names of section 11 and are used in the same way.
+They were compared with the grade's routed database as in section 11.2. At
+TT and FF every arc agrees within 2.83 and 2.66 ps. At SS the late arc of
+ts_tdata[0] is 3.01 ps later than the layout, 0.01 ps over the 3 ps that the
+comparison allows, and its early arc 1.82 ps later. The view's load axis has
+no point near the 10 fF load, and the delay between its points is
+interpolated. The SS view is therefore pessimistic for setup at the stream
+mux, and a top that times hold behind the stream outputs with it keeps 2 ps
+of margin there.
