@@ -309,12 +309,12 @@ signoff_1g25: grade eco
 # Every level from synthesis, signed off with the release bars, with its own
 # checks and the hand-off views. The frozen and grade flows run side by side
 # (8 and 6 threads). One sign-off run holds about 12 GB of its own beside
-# 2 to 3 GB for each parallel check, so the frozen design and the ECO are
-# signed off side by side at 4 checks each, and the grade after them at 8.
+# 1 to 9 GB for each check in progress, so the frozen design and the ECO are
+# signed off side by side at 3 checks each, and the grade after them at 8.
 release:
 	$(MAKE) -j 3 finish eco eco_equivalence grade
 	status=0; \
-	$(MAKE) -j 2 signoff_frozen signoff_eco SIGNOFF_FLAGS="--release -j 4" || status=1; \
+	$(MAKE) -j 2 signoff_frozen signoff_eco SIGNOFF_FLAGS="--release -j 3" || status=1; \
 	$(MAKE) signoff_1g25 SIGNOFF_FLAGS="--release -j 8" || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff || status=1; \

@@ -13,6 +13,20 @@ dtmb_fec,setup_slack_ns,0.103006
 dtmb_fec,synth_cells,61037
 dtmb_fec,timed_endpoints,76030
 dtmb_fec,wire_length_um,866983
+dtmb_fec_1g25,bench_cycles_per_codeword,33941
+dtmb_fec_1g25,cell_area_um2,11571.4
+dtmb_fec_1g25,core_area_um2,51457.8
+dtmb_fec_1g25,die_area_um2,53437.9
+dtmb_fec_1g25,excepted_endpoints,2424
+dtmb_fec_1g25,exceptions,10
+dtmb_fec_1g25,hold_slack_ns,0.017262
+dtmb_fec_1g25,max_delays_ns,0.8
+dtmb_fec_1g25,period_ns,0.8
+dtmb_fec_1g25,power_mw,129.345
+dtmb_fec_1g25,setup_slack_ns,0.044896
+dtmb_fec_1g25,synth_cells,61040
+dtmb_fec_1g25,timed_endpoints,76029
+dtmb_fec_1g25,wire_length_um,871500
 dtmb_fec_eco,bench_cycles_per_codeword,33942
 dtmb_fec_eco,cell_area_um2,12308.8
 dtmb_fec_eco,core_area_um2,51457.8
