@@ -29,9 +29,18 @@ had no row for the grade yet::
    record run error runs/signoff.csv has no row for dtmb_fec_1g25: run once with --record, and commit it
    SIGNOFF FAIL dtmb_fec_1g25 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-A second run with --only on the checks that give the recorded figures, and
---record, wrote the grade's rows into runs/signoff.csv. The grade is signed
-off by the release run of release 1.1 (runs/release_02.rst).
+A second run on the pinned build of the same commit (build/1g25, whose DEF
+and netlist are byte-identical to those of build/1g25_trial1) took the
+checks that give the recorded figures and wrote the grade's 14 rows into
+runs/signoff.csv (commit ccb6c26)::
+
+   signoff run signoff/dtmb_fec_1g25.toml --only lock,design,bench,size,placement,routing,power,
+     parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,goals,record --record -j 8
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL dtmb_fec_1g25 (not signed off): 16 passed; not applicable: record; not run: ...
+
+Its figures equal those of the first run. The grade is signed off by the
+release run of release 1.1 (runs/release_02.rst).
 
 2. Results against release 1.0
 ==============================
