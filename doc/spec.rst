@@ -1062,3 +1062,8 @@ database.
    static IR drop, VDD                  1.52 %           1.39 %           eco_02, grade_02
    static IR drop, VSS                  1.45 %           1.51 %           eco_02, grade_02
    ===================================  ===============  ===============  ==================
+
+The release run of release 1.1 (run release_02, commit ccb6c26) rebuilt the
+grade from a clean checkout into the same DEF and netlist, byte for byte,
+and the sign-off command signed it off with the release bars (SIGNOFF PASS,
+30 checks passed), with the figures of Table 20.

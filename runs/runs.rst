@@ -29,6 +29,9 @@ marks a figure that the run did not reach.
    grade_01  5e5b875   43     75,185   detailed placement  0.0       0.0       26.8       0.0977    -    25,626
    grade_01  5e5b875   43     86,373   finish (flow)       29.5      0.0       18.2 (FF)  81 cells  0    26,435
    grade_02  335e912   43     86,373   sign-off            44.9      0.0       17.3 (FF)  81 cells  0    26,435
+   rel_02 F  ccb6c26   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   rel_02 E  ccb6c26   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
+   rel_02 G  ccb6c26   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -47,6 +50,8 @@ frozen and ECO levels of the release run release_01, from a clean checkout.
 grade_01 and grade_02 are the 1.25 GHz grade at 800 ps on the updated kit.
 The second grade_01 row gives the flow's own slack after the repair on
 extracted wires, and grade_02 sign-off's figures for the same database.
+rel_02 F, E and G are the three levels of the release run release_02 of
+release 1.1, from a clean checkout.
 rebuild_01 (release 1.0 rebuilt byte for byte after shared script changes)
 and handoff_02 (the grade's hand-off views) reached no new layout and have
 records without rows.
