@@ -17,7 +17,9 @@ export FLOW_THREADS
 # The frozen design by default. LEVEL=1g25 builds the 1.25 GHz grade from
 # the same RTL on the updated kit, in its own folder, with its own
 # constraints and flow/settings_1g25.tcl, and repairs once more on the
-# extracted wires before finishing.
+# extracted wires before finishing. LEVEL=compact builds the compact
+# derivative the same way at 909 ps, in its own outline
+# (flow/settings_compact.tcl).
 LEVEL ?= frozen
 ifeq ($(LEVEL),1g25)
 FLOW        ?= build/1g25
@@ -28,6 +30,15 @@ CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := flow/settings_1g25.tcl
 export FLOW_KIT            := $(KIT)
 export FLOW_FLAVOURS       := L R SL
+else ifeq ($(LEVEL),compact)
+FLOW        ?= build/compact
+LEVEL_SDC   := constraints/dtmb_fec_compact
+LEVEL_FILES := flow/settings_compact.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+ROUTED_DB    = $(FLOW)/10_routed_repair.odb
+CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
+export FLOW_LEVEL_SETTINGS := flow/settings_compact.tcl
+export FLOW_KIT            := $(KIT)
+export FLOW_FLAVOURS       := L R SL
 else ifeq ($(LEVEL),frozen)
 FLOW        ?= build/flow
 LEVEL_SDC   := constraints/dtmb_fec
@@ -35,7 +46,7 @@ LEVEL_FILES :=
 ROUTED_DB    = $(FLOW)/9_detail_route.odb
 CHECK_LEVEL :=
 else
-$(error LEVEL is frozen or 1g25, not $(LEVEL))
+$(error LEVEL is frozen, 1g25 or compact, not $(LEVEL))
 endif
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -184,7 +195,7 @@ $(FINAL)/$(TOP)_routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 # routed database in HANDOFF_FROM. Each Liberty view is written in a session
 # of its own. Logs, stamps and the abstract as first written go to
 # $(HANDOFF)/run.
-ifeq ($(LEVEL),1g25)
+ifneq ($(LEVEL),frozen)
 HANDOFF_FROM    ?= $(FINAL)
 HANDOFF         ?= $(FLOW)/handoff
 endif
@@ -274,11 +285,16 @@ GRADE_THREADS    ?= 6
 GRADE_SIGNOFF_OUT ?= build/signoff/$(TOP)_1g25
 GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-.PHONY: signoff_frozen signoff_eco signoff_1g25 grade release
+COMPACT             := build/compact
+COMPACT_THREADS     ?= 6
+COMPACT_SIGNOFF_OUT ?= build/signoff/$(TOP)_compact
+COMPACT_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-# The three levels' runs are independent once the ECO database is built, so
-# make -j 3 signoff runs them side by side.
-signoff: signoff_frozen signoff_eco signoff_1g25
+.PHONY: signoff_frozen signoff_eco signoff_1g25 signoff_compact grade compact release
+
+# The levels' runs are independent once the ECO database is built, so
+# make -j 4 signoff runs them side by side.
+signoff: signoff_frozen signoff_eco signoff_1g25 signoff_compact
 
 signoff_frozen: finish
 	status=0; \
@@ -301,6 +317,17 @@ signoff_1g25: grade eco
 	status=0; \
 	signoff run signoff/$(TOP)_1g25.toml -D flow=$(GRADE) -D eco=$(ECO) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) -k $(GRADE_OWN_CHECKS) CHECK_ON=routed || status=1; \
+	exit $$status
+
+# The compact derivative, from synthesis in its own outline, held by its
+# [frozen] table to the ECO database's ports and pin order
+compact: $(KIT_VIEWS)
+	$(MAKE) LEVEL=compact FLOW=$(COMPACT) FLOW_THREADS=$(COMPACT_THREADS) finish
+
+signoff_compact: compact eco
+	status=0; \
+	signoff run signoff/$(TOP)_compact.toml -D flow=$(COMPACT) -D eco=$(ECO) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) LEVEL=compact FLOW=$(COMPACT) -k $(COMPACT_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

@@ -29,7 +29,7 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 foreach {name box width height} [list die $die $die_width $die_height core $core $core_width $core_height] {
   if {abs([um [$box dx]] - $width) > 0.001 || abs([um [$box dy]] - $height) > 0.001} {
-    fault "outline: $name is [um [$box dx]] x [um [$box dy]] um, the frozen one $width x $height"
+    fault "outline: $name is [um [$box dx]] x [um [$box dy]] um, the plan's $width x $height"
   }
 }
 set aspect [expr {max([$core dx], [$core dy]) / double(min([$core dx], [$core dy]))}]
@@ -49,8 +49,10 @@ while {[gets $handle line] >= 0} {
 close $handle
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set start_share [expr {100.0 * $start_area / $core_area}]
-if {abs($start_share - 48.0) > 1.0} {
-  fault [format "utilization: %.1f%% at the start, not 48%%" $start_share]
+# Release 1.0's outline was set for 48%; a level with its own outline names its share.
+set planned_share [expr {[info exists start_utilization] ? $start_utilization : 48.0}]
+if {abs($start_share - $planned_share) > 1.0} {
+  fault [format "utilization: %.1f%% at the start, not %.1f%%" $start_share $planned_share]
 }
 
 set placed_area 0.0
@@ -290,8 +292,8 @@ if {$unchained} { fault "scan: $unchained scan flip-flops are in no chain" }
 # ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
-puts [format "outline      core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
-        [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] $aspect]
+puts [format "outline      core %.3f x %.3f um, die %.3f x %.3f um = %.0f um2, aspect %.3f" \
+        [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] $aspect]
 puts [format "utilization  %.1f%% at the start, %.1f%% placed" $start_share $placed_share]
 puts "routing      $routed signal nets with wires"
 puts [join $report \n]

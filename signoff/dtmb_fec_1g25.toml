@@ -2,7 +2,7 @@
 # dtmb_fec_1g25.toml : sign-off configuration of the 1.25 GHz grade
 # ---------------------------------------------------------------------------
 
-include = ["signoff/dtmb_fec_1g25.limits.toml", "signoff/dtmb_fec_common.toml"]
+include = ["signoff/dtmb_fec_1g25.limits.toml", "signoff/dtmb_fec_common.toml", "signoff/dtmb_fec_supply.toml"]
 
 design = "designs/dtmb_fec_1g25.json"
 

@@ -2,7 +2,7 @@
 # dtmb_fec_eco.toml : sign-off configuration of the kit-update ECO
 # ---------------------------------------------------------------------------
 
-include = ["signoff/dtmb_fec.limits.toml", "signoff/dtmb_fec_common.toml", "signoff/dtmb_fec_modes.toml"]
+include = ["signoff/dtmb_fec.limits.toml", "signoff/dtmb_fec_common.toml", "signoff/dtmb_fec_supply.toml", "signoff/dtmb_fec_modes.toml"]
 
 # The frozen design's build folder, the ECO's, and the updated kit views
 [vars]

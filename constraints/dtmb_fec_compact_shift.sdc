@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# dtmb_fec_compact_shift.sdc : compact derivative, scan shift mode constraints
+# ---------------------------------------------------------------------------
+
+array set clock_period {
+  clk_core 10000
+  clk_fab  10000
+  clk_reg  10000
+}
+source constraints/dtmb_fec_clocks.sdc
+
+# Crossings and asynchronous inputs: one functional core period
+set crossing_bound 909
+
+# Scan shift
+# While shifting, the tester holds scan_en and scan_mode high: every scan flip-flop takes its scan input, and each
+# domain's reset comes straight from its reset pin.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+array set port_delay {
+  llr      4000
+  stream   4000
+  pass     4000
+  register 4000
+}
+source constraints/dtmb_fec_interfaces.sdc
