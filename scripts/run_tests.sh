@@ -11,7 +11,7 @@ results=$log_dir/steps.txt
 mkdir -p "$log_dir"
 : > "$results"
 
-# The run is held to $threads processors. The bench and the two layouts run
+# The run is held to $threads processors. The bench and the three layouts run
 # side by side on them, each layout on half of the threads.
 processors=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
 taskset -pc "$processors" $$ > /dev/null || exit 1
@@ -45,25 +45,44 @@ step generated    sh -c 'python3 model/gen_tables.py && python3 model/schedule.p
 step bench        signoff run signoff/dtmb_fec.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench &
 pids=$!
 
-# Frozen design through detailed placement, with the stage checks, the proof and the floorplan check
+# Kit update views for the levels on the updated kit, made once before the lanes
+step kit_views    make kit_update
+
+# Frozen design through detailed placement, with the stage checks, the proof,
+# the floorplan check and the early run. The ECO level's early run takes the
+# same placed DEF with the ECO's configuration and the updated kit views.
 (
   step flow         make place FLOW_THREADS="$half"
+  step eco_early    signoff run signoff/dtmb_fec_eco.toml -j "$half" --early build/flow/dtmb_fec_placed.def --out build/signoff/ci_early_eco &
   step equivalence  make equivalence FLOW_THREADS="$half"
   step floorplan    make check_floorplan
   step early        signoff run signoff/dtmb_fec.toml -j "$half" --early build/flow/dtmb_fec_placed.def --out build/signoff/ci_early
+  wait
 ) &
 pids="$pids $!"
 
-# Kit update views and the banned-cell map against the committed one. Then
-# the 1.25 GHz grade: its generated design description, which the sign-off
-# command reads with the updated kit views, the flow through scan stitching
-# with the stage checks, and the early run on the stitched DEF.
+# Kit update views against a fresh run and the banned-cell map against the
+# committed one. Then the 1.25 GHz grade: its generated design description,
+# which the sign-off command reads with the updated kit views, the flow
+# through scan stitching with the stage checks, and the early run on the
+# stitched DEF.
 (
   step kit_update   python3 eco/kit_update.py --out "$log_dir/kit_update"
   step cell_map     sh -c 'python3 eco/make_cell_map.py --out '"$log_dir"'/cell_map.tsv && diff -u eco/cell_map.tsv '"$log_dir"'/cell_map.tsv'
-  step grade_design sh -c 'python3 scripts/grade_design.py --out '"$log_dir"'/dtmb_fec_1g25.json && diff -u designs/dtmb_fec_1g25.json '"$log_dir"'/dtmb_fec_1g25.json && make kit_update && signoff run signoff/dtmb_fec_1g25.toml -j 1 --only lock,design --out build/signoff/ci_design_1g25'
+  step grade_design sh -c 'python3 scripts/level_design.py --level 1g25 --out '"$log_dir"'/dtmb_fec_1g25.json && diff -u designs/dtmb_fec_1g25.json '"$log_dir"'/dtmb_fec_1g25.json && signoff run signoff/dtmb_fec_1g25.toml -j 1 --only lock,design --out build/signoff/ci_design_1g25'
   step grade_flow   make LEVEL=1g25 scan_stitch FLOW_THREADS="$half"
   step grade_early  sh -c 'make LEVEL=1g25 stitched_def && signoff run signoff/dtmb_fec_1g25.toml -j '"$half"' --early build/1g25/dtmb_fec_stitched.def --out build/signoff/ci_early_1g25'
+) &
+pids="$pids $!"
+
+# The compact derivative: its generated design description, the flow through
+# detailed placement, the floorplan check against its own outline, and the
+# early run on the placed DEF
+(
+  step compact_design    sh -c 'python3 scripts/level_design.py --level compact --out '"$log_dir"'/dtmb_fec_compact.json && diff -u designs/dtmb_fec_compact.json '"$log_dir"'/dtmb_fec_compact.json && signoff run signoff/dtmb_fec_compact.toml -j 1 --only lock,design --out build/signoff/ci_design_compact'
+  step compact_flow      make LEVEL=compact place FLOW_THREADS="$half"
+  step compact_floorplan make LEVEL=compact check_floorplan
+  step compact_early     signoff run signoff/dtmb_fec_compact.toml -j "$half" --early build/compact/dtmb_fec_placed.def --out build/signoff/ci_early_compact
 ) &
 pids="$pids $!"
 
