@@ -91,6 +91,36 @@ foreach {name options} $classes {
   }
   puts [format "%-24s %10.1f %10.1f" $name $setup $hold]
 }
+# ---------------------------------------------------------------------------
+# Worst paths and their largest stages
+# ---------------------------------------------------------------------------
+# The three worst setup paths and the worst hold path of clk_core, each with
+# the data stage of the largest delay (cell or wire arc into the pin named).
+proc largest_stage {kind count} {
+  set command "report_checks -path_delay $kind -group_path_count $count -path_group clk_core -digits 1"
+  uplevel #0 [list with_output_to_variable ::path_text $command]
+  set text $::path_text
+  set lines {}
+  set start ""
+  set best ""
+  set in_data 0
+  foreach line [split $text \n] {
+    if {[regexp {^Startpoint: (\S+)} $line -> start]} { set best ""; set best_delay -1; set in_data 1; continue }
+    if {[regexp {^Endpoint: (\S+)} $line -> end]} continue
+    if {[regexp {data arrival time} $line]} { set in_data 0; continue }
+    if {$in_data && [regexp {^\s*(-?[\d.]+)\s+[\d.]+ [\^v] (\S+) \((\S+)\)} $line -> delay pin cell]} {
+      if {$delay > $best_delay} { set best_delay $delay; set best "$pin ($cell) $delay ps" }
+    }
+    if {[regexp {^\s*(-?[\d.]+)\s+slack} $line -> slack]} {
+      lappend lines [format "%-6s %8.1f  %s -> %s, largest stage %s" $kind $slack $start $end $best]
+    }
+  }
+  if {![llength $lines]} { error "path_classes: no $kind path of clk_core was reported" }
+  return $lines
+}
+puts "worst paths (clk_core)"
+puts [join [concat [largest_stage max 3] [largest_stage min 1]] \n]
+
 if {$empty} {
   puts "path_classes: FAIL, $empty classes hold no timed path"
   exit 1
