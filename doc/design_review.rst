@@ -7,8 +7,9 @@ specification alone. Each finding is a failing case worked through the design,
 with its severity, the fix now in the specification and the test or run that
 covers it. Rows R1 to R12 come from that review and rows S1 to S5 from a
 second reading of the specification. Rows D1 to D4 come from the review of
-the 1.25 GHz grade (Table 2). The tables name the covering runs and report no
-results.
+the 1.25 GHz grade (Table 2), and rows E1 to E3 from the review of the
+compact derivative (Table 3). The tables name the covering runs and report
+no results.
 
 Severity is high where the block would send wrong data or miss a limit, medium
 where the fault needs a special case or a later flow step, and low where a
@@ -263,3 +264,64 @@ the reason for none.
        more than 10 % needs a cause.
      - synthesized cells beside release 1.0's 61,047 in every run record of
        the grade, from run grade_01 on
+
+
+Compact derivative
+==================
+
+The compact derivative (specification, section 17) was reviewed once, from
+the requirements, the plan and the limits files alone, for faults against
+the budgets. Table 3 gives its findings, with the fix or the reason for
+none.
+
+.. list-table:: Table 3. Findings for the compact derivative
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The outline was derived from release 1.0's cell area on the original
+       kit at exactly 60 %. At a core height of 218.16 um, 60 % needs
+       188.845 um of core width, so 437 columns give 60.02 % and 438
+       columns give a die of 43,058 um2, which the limit rejects. On the
+       updated kit the cell area grows (about 84 um2 in the grade), so no
+       outline within 43,000 um2 holds exactly 60 %.
+     - medium
+     - The requirement is the die area, at most 43,000 um2. The starting
+       utilization follows from it (about 60.2 % on the updated kit), and
+       the chosen outline's die, core and utilization are tabled in the
+       specification and held by the floorplan check. The least core
+       height is about 200 um, set by the PM column and the two
+       pass-through stages, so a lower and wider core is allowed.
+     - goals check of dtmb_fec_compact (die_area_um2); the floorplan
+       check's die, utilization and aspect figures in the derivative's run
+       records
+   * - E2
+     - Pin positions spread along the new edges move pass_in and pass_out
+       off the PM column. Spread over 188.8 um, about 237 of the 288 wires
+       of each direction run up to 150 um sideways to their stage through
+       the end rows of the lane region, next to the gcells that already
+       overflow, and a [frozen] table that keeps only edge and order would
+       pass it.
+     - medium
+     - pass_in and pass_out stay over the PM column and move with it. The
+       west and east pins keep release 1.0's heights, and the clocks and
+       resets stay beside their release 1.0 neighbours. The floorplan check
+       holds the pass_in and pass_out pins to the PM column's x range.
+     - floorplan check on the derivative in CI; check_passthrough on the
+       routed derivative
+   * - E3
+     - The limits file's only outline figure is the area, so a square die
+       of 207.36 um (42,998 um2) passes as well as the planned 193.104 um x
+       222.480 um.
+     - low
+     - Not changed in the limits, because the derivative is a new footprint
+       and the chip floorplan is made for the outline that the block hands
+       over. The aspect ratio (at most 1.3) and the chosen outline are held
+       by the floorplan check, and the abstract LEF of the hand-off carries
+       the outline.
+     - floorplan check; hand-off views of the derivative

@@ -1067,3 +1067,237 @@ The release run of release 1.1 (run release_02, commit ccb6c26) rebuilt the
 grade from a clean checkout into the same DEF and netlist, byte for byte,
 and the sign-off command signed it off with the release bars (SIGNOFF PASS,
 30 checks passed), with the figures of Table 20.
+
+
+17. Compact derivative
+======================
+
+17.1 Derivative
+---------------
+
+The compact derivative, dtmb_fec_compact, is release 1.0's 1.1 GHz block in
+a die of at most 43,000 um2, for chips that need the block smaller. Eight
+instances take 427,500 um2 of the chip at release 1.0's 53,438 um2 and
+344,000 um2 at 43,000 um2. It is a fourth level beside the frozen design,
+its ECO and the 1.25 GHz grade, and those three levels are not changed by
+it.
+
+The derivative keeps the following from release 1.0:
+
+* the RTL, frozen at commit 14b595f with LANES = 43, and the testbench with
+  its test cases
+* the macros and their orientations (section 9.2)
+* the clocks, the modes and the port budgets (sections 7 and 8)
+* the pin edges and the pin order (section 9.4)
+* the M8 and M9 mesh at release 1.0's pitch and offset from the die's lower
+  left corner, with the supply pins on M9
+
+It is laid out afresh from synthesis on the updated kit (section 16.3),
+with SLVT cells allowed in logic within the 32 % share. It is a new
+footprint and not a drop-in: the chip's floorplan and bump map are made for
+its outline.
+
+17.2 Targets
+------------
+
+Table 21 gives the derivative's targets beside those of release 1.0. A
+target that the table does not list is release 1.0's.
+
+.. table:: Table 21. Targets of the compact derivative
+
+   ========================================  ======================  =========================
+   Target                                    Release 1.0             Compact
+   ========================================  ======================  =========================
+   clk_core, clk_fab, clk_reg, shift         909 ps, 1.25 ns, 10 ns  same
+   setup and hold uncertainty, OCV           25 ps, 8 ps, 5 %        same
+   LLR, stream, pass-through, register       360, 410, 650 ps, 4 ns  same
+   crossings and asynchronous inputs         909 ps                  same
+   die area                                  53,438 um2              at most 43,000 um2
+   die                                       240.192 x 222.480 um    193.104 x 222.480 um
+   core                                      235.872 x 218.160 um    188.784 x 218.160 um
+   starting utilization                      48.0 %                  60.2 %
+   aspect ratio (core)                       at most 1.3             at most 1.3, 1.156
+   pin edges and order                       fixed at RTL freeze     release 1.0's
+   pin positions                             fixed at RTL freeze     see below
+   M8 and M9 mesh, M9 supply pins            10.8 um pitch           same pitch and offset
+   static IR drop                            3 % per rail            3 % per rail
+   SLVT share of the cells                   at most 32 %            at most 32 %
+   banned cells in netlist and GDS           none in the ECO         none
+   cycles per codeword at the cap            at most 50,000          at most 50,000
+   kit                                       original, then ECO      updated
+   ========================================  ======================  =========================
+
+The requirement is the die area. At 43,000 um2 it is 19.5 % less than
+release 1.0's, and the outline and the starting utilization follow from it.
+With release 1.0's ring of 2.16 um and core height of 218.16 um, a die of at
+most 43,000 um2 allows a core of 437 columns of 0.432 um, 188.784 um wide
+(41,185 um2). A 438th column would give a die of 43,058 um2. The die is then
+193.104 um x 222.480 um, 42,962 um2, and the core's aspect ratio is 1.156.
+
+Synthesis at 909 ps on the updated kit gives 8,840 um2 of cells, 76 um2 more
+than release 1.0's 8,764 um2, because the banned cells are not used. The
+17,888 flip-flops grow by 0.0729 um2 each as scan flip-flops, so the cells
+cover 10,144 um2 after scan insertion. With the macros' 14,651 um2 the core
+starts at (10,144 + 14,651) / 41,185 = 60.2 %. No outline within 43,000 um2
+holds exactly 60 % on the updated kit.
+
+The core keeps release 1.0's height. The PM column (187.2 um) and the two
+pass-through stages set a least height of about 200 um, because each stage
+of 288 flip-flops needs about 6 um of rows across the column. A lower and
+wider core was not needed, because the width came out of the lightly used
+regions (section 17.3). At the same height the west and east pins keep
+release 1.0's heights.
+
+The pins keep their edges and order, held by the sign-off configuration's
+[frozen] table against release 1.0's ECO database. pass_in and pass_out stay
+within the x range of the PM column, wherever it stands, so that the 288
+wires of each direction keep their straight run over the column. The west
+and east pins keep release 1.0's heights. The clocks and the core reset keep
+their positions on the south edge from the die's lower left corner (clk_fab
+at 60 to 64 um, rst_core_n and clk_core at 116 to 122 um), east of pass_in
+as in release 1.0. All pins come from flow/pin_order.cfg.
+
+The M8 and M9 mesh keeps its pitch of 10.8 um and its offset from the die's
+lower left corner, so the chip's bump pitch of 43.2 um serves both
+footprints. The narrower die has five VDD and four VSS bump columns instead
+of six and six, so the block draws its current through fewer bumps.
+
+17.3 Regions
+------------
+
+Before the floorplan was written, the cell area, the cell density and the
+routing demand of each region of release 1.0's floorplan were measured on
+the routed databases of the ECO (run eco_02) and of the grade (run grade_02)
+with scripts/region_usage.py. Density is the cell area over the row area.
+Demand is the length of wire on a layer in the region over its tracks in the
+region, without blockages, so it reads low over macros and straps. The
+gcells over capacity are those of each level's first global route. Table 22
+gives the figures.
+
+.. table:: Table 22. Regions of release 1.0's floorplan
+
+   ================================  ======  ==============  ===========  ============  ==========
+   Region                            Width   Cells, ECO /    Density,     Worst layer,  Gcells over
+                                     um      grade, um2      ECO / grade  ECO           capacity,
+                                                                                        frozen / grade
+   ================================  ======  ==============  ===========  ============  ==========
+   ingest and channel context        19.9    536 / 545       14 / 14 %    M5 13 %       0 / 0
+   PM column and corridor            35.4    309 / 308       35 / 35 %    M6 26 %       64 / 58
+   rotator and lane array            77.8    9,383 / 8,842   57 / 53 %    M5 38 %       5 / 21
+   west 10 um of the lane array      10.0    1,289 / 1,305   59 / 60 %    M5 63 %       4 / 20
+   CM columns and channel            45.7    no rows         \-           M6 21 %       0 / 2
+   CM channel alone                  12.2    no rows         \-           M6 15 %       0 / 0
+   CM to HD gap                      20.0    762 / 770       28 / 29 %    M3 15 %       0 / 0
+   HD column                         16.7    no rows         \-           M6 9 %        0 / 0
+   output stage and register file    20.4    1,184 / 959     29 / 23 %    M5 20 %       0 / 0
+   rows south of CM and HD           82.4    5 / 7           0.3 %        M4 4 %        0 / 0
+   rows north of CM and HD           82.4    129 / 140       7 / 8 %      M4 7 %        0 / 0
+   ================================  ======  ==============  ===========  ============  ==========
+
+The crowding of release 1.0 lies at the PM pins. The first global routes
+put 58 to 64 gcells over capacity over the east half of the PM column and 4
+to 21 more in the first 10 um of the lane array, where the posterior memory
+interface sits at 60 % density and M5 at 63 % of its tracks. The lane array
+as a whole needs 59 um to 63 um of width even at 70 % density, so it has
+little to give. The ingest strip, the CM channel, the CM to HD gap, the
+output region and the rows north and south of the CM and HD columns are
+lightly used.
+
+Table 23 gives the width of each region in the derivative and the reason.
+The 47.088 um come out of the four lightly used columns, and the BCH unit
+and the register file move into the rows north and south of the CM and HD
+columns.
+
+.. table:: Table 23. Widths of the derivative's regions
+
+   ================================  ==========  ==========  ======================================================
+   Region                            Release     Compact     Reason
+                                     1.0, um     um
+   ================================  ==========  ==========  ======================================================
+   ingest and channel context        19.872      7.776       about 540 um2 of cells need length along the west
+                                                             edge, not width; 5.8 um of rows hold them at 37 %
+   PM column and corridor            35.424      35.424      holds most of the gcells over capacity and the
+                                                             pass-through corridor
+   rotator and lane array            77.760      77.760      densest region, wire-bound at the PM pins
+   CM channel                        12.224      6.608       carries only the east column's pin escapes (M6 15 %);
+                                                             about 140 tracks of M5 stay for them
+   CM to HD gap                      20.000      0.992       HD stands against the back of the east CM column, where
+                                                             neither macro has pins; the BCH unit moves into the
+                                                             rows north and south
+   HD column                         16.720      16.720      macro
+   output region                     20.432      10.064      faces the HD pins and the east port pins; its 8.1 um
+                                                             of rows hold the BCH syndrome unit and port buffers
+   rows north and south of CM, HD    82.384      57.760      take the output stage (south), the register file and
+                                                             the BCH log (north), about 1,220 um2
+   ================================  ==========  ==========  ======================================================
+
+17.4 Floorplan
+--------------
+
+Table 24 gives the macro places in core coordinates. The orientations are
+release 1.0's.
+
+.. table:: Table 24. Macro places of the derivative
+
+   ===========  ===========  ==============  ============  =========
+   Macros       Orientation  x, um           y, um         Pins face
+   ===========  ===========  ==============  ============  =========
+   PM0 to PM3   MY           7.776           15.12 on      east
+   CM0, CM1     R0           120.960         25.92 on      west
+   CM2, CM3     R0           144.288         25.92 on      west
+   HD0, HD1     MY           162.000         25.92 on      east
+   ===========  ===========  ==============  ============  =========
+
+Stacked macros stand 0.96 um apart, as in release 1.0. The decoder's
+placement region spans x 43.2 um to 118.8 um, and the pass-through stages
+take the rows south of PM0 and north of PM3 within the column's x range.
+Row pieces down to 4 um are kept, so that the ingest and output strips have
+rows. The drawing below shows the arrangement from west to east, and
+runs/pictures/compact_floorplan.png draws it to scale.
+
+::
+
+                north: pass_out
+    +--+-------+------------------------+-------------------------+---+
+    |i | stage2|                        |  register file, BCH log |   |
+    |n +-------+                        +------+ +------+-+------+ B |
+    |g | PM3 > |                        | CM1  | | CM3  | | HD1  | C |
+    |e | PM2 > |  rotator      lanes    | <    | | <    | |   >  | H |  east: ts_, reg_,
+    |s | PM1 > |  ------->     ----->   | CM0  | | CM2  | | HD0  |   |  scan_, clk_reg,
+    |t | PM0 > |                        | <    | | <    | |   >  | s |  rst_reg_n
+    |  +-------+                        +------+ +------+-+------+ y |
+    |  | stage1|                        |  output stage           | n |
+    +--+-------+------------------------+-------------------------+---+
+     west: llr_   south: pass_in (under PM), clk_fab, clk_core, rst_core_n
+
+17.5 Implementation
+-------------------
+
+Table 25 lists the files of the derivative. Everything else is release
+1.0's, and the flow's stages are those of the 1.25 GHz grade, with the
+repair on the extracted wires after detailed routing and its 16 ps hold
+margin.
+
+.. table:: Table 25. Files of the derivative
+
+   ======================================  =====================================================
+   File                                    Content
+   ======================================  =====================================================
+   constraints/dtmb_fec_compact_func.sdc   functional mode at release 1.0's values
+   constraints/dtmb_fec_compact_shift.sdc  shift mode at 10 ns
+   constraints/dtmb_fec_compact_flow.sdc   constraints of the layout flow
+   flow/settings_compact.tcl               outline, macro places, row rule, decoder region,
+                                           kit views, threshold flavours and repair after
+                                           routing, read after flow/settings.tcl
+   designs/dtmb_fec_compact.json           design description, generated by
+                                           scripts/level_design.py
+   signoff/dtmb_fec_compact.limits.toml    the specification's limits for the derivative
+   signoff/dtmb_fec_compact.toml           sign-off configuration with the [frozen] table
+   signoff/dtmb_fec_compact_supply.toml    the bump pattern cut at the derivative's outline
+   ======================================  =====================================================
+
+``make LEVEL=compact`` builds the derivative in build/compact, and ``make
+compact`` and ``make signoff_compact`` build and sign it off. The sign-off
+configuration's [frozen] table starts from release 1.0's ECO database and
+keeps the ports and the pin order (edge and order), since the pin positions
+and the outline change by design.
