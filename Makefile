@@ -286,7 +286,7 @@ GRADE_SIGNOFF_OUT ?= build/signoff/$(TOP)_1g25
 GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
 COMPACT             := build/compact
-COMPACT_THREADS     ?= 6
+COMPACT_THREADS     ?= 8
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(TOP)_compact
 COMPACT_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
