@@ -334,17 +334,19 @@ signoff_compact: compact eco
 # Release
 # ---------------------------------------------------------------------------
 # Every level from synthesis, signed off with the release bars, with its own
-# checks and the hand-off views. The frozen and grade flows run side by side
-# (8 and 6 threads). One sign-off run holds about 12 GB of its own beside
-# 1 to 9 GB for each check in progress, so the frozen design and the ECO are
-# signed off side by side at 3 checks each, and the grade after them at 8.
+# checks and the hand-off views. The four flows run side by side. Two
+# sign-offs run at a time, at RELEASE_CHECKS checks each, and the next level
+# starts as soon as one ends, which keeps the processors busy without
+# running out of memory.
+RELEASE_CHECKS ?= 7
+
 release:
-	$(MAKE) -j 3 finish eco eco_equivalence grade
+	$(MAKE) -j 4 finish eco eco_equivalence grade compact
 	status=0; \
-	$(MAKE) -j 2 signoff_frozen signoff_eco SIGNOFF_FLAGS="--release -j 3" || status=1; \
-	$(MAKE) signoff_1g25 SIGNOFF_FLAGS="--release -j 8" || status=1; \
+	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff || status=1; \
+	$(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
