@@ -334,19 +334,19 @@ signoff_compact: compact eco
 # Release
 # ---------------------------------------------------------------------------
 # Every level from synthesis, signed off with the release bars, with its own
-# checks and the hand-off views. The four flows run side by side. Two
-# sign-offs run at a time, at RELEASE_CHECKS checks each, and the next level
-# starts as soon as one ends, which keeps the processors busy without
-# running out of memory.
-RELEASE_CHECKS ?= 7
+# checks and the hand-off views. The four flows run side by side. A sign-off
+# run holds about 12 GB of its own beside 1 to 2 GB for each check in
+# progress, so two run at a time at RELEASE_CHECKS checks each, and the next
+# level starts as soon as one ends. The hand-off views are built beside them.
+RELEASE_CHECKS ?= 5
 
 release:
 	$(MAKE) -j 4 finish eco eco_equivalence grade compact
 	status=0; \
+	{ $(MAKE) handoff && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff && \
+	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
 	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff || status=1; \
-	$(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff || status=1; \
+	wait $$views || { tail -20 build/release_handoff.log; status=1; }; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
