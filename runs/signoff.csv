@@ -27,6 +27,20 @@ dtmb_fec_1g25,setup_slack_ns,0.044896
 dtmb_fec_1g25,synth_cells,61040
 dtmb_fec_1g25,timed_endpoints,76029
 dtmb_fec_1g25,wire_length_um,871500
+dtmb_fec_compact,bench_cycles_per_codeword,33942
+dtmb_fec_compact,cell_area_um2,11538.6
+dtmb_fec_compact,core_area_um2,41185.1
+dtmb_fec_compact,die_area_um2,42961.8
+dtmb_fec_compact,excepted_endpoints,2424
+dtmb_fec_compact,exceptions,10
+dtmb_fec_compact,hold_slack_ns,0.018594
+dtmb_fec_compact,max_delays_ns,0.909
+dtmb_fec_compact,period_ns,0.909
+dtmb_fec_compact,power_mw,114.235
+dtmb_fec_compact,setup_slack_ns,0.094485
+dtmb_fec_compact,synth_cells,61102
+dtmb_fec_compact,timed_endpoints,76029
+dtmb_fec_compact,wire_length_um,866502
 dtmb_fec_eco,bench_cycles_per_codeword,33942
 dtmb_fec_eco,cell_area_um2,12308.8
 dtmb_fec_eco,core_area_um2,51457.8
