@@ -32,6 +32,9 @@ marks a figure that the run did not reach.
    rel_02 F  ccb6c26   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
    rel_02 E  ccb6c26   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
    rel_02 G  ccb6c26   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
+   compact1  5445eba   43     74,436   detailed placement  0.0       0.0       20.1       0.0981    -    25,632
+   compact1  5445eba   43     84,225   finish (flow)       98.7      0.0       18.8 (FF)  55 cells  0    26,360
+   compact2  77b4d68   43     84,225   sign-off (PASS)     94.5      0.0       18.6 (FF)  55 cells  0    26,360
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -52,6 +55,11 @@ The second grade_01 row gives the flow's own slack after the repair on
 extracted wires, and grade_02 sign-off's figures for the same database.
 rel_02 F, E and G are the three levels of the release run release_02 of
 release 1.1, from a clean checkout.
-rebuild_01 (release 1.0 rebuilt byte for byte after shared script changes)
-and handoff_02 (the grade's hand-off views) reached no new layout and have
-records without rows.
+compact1 and compact2 are the compact derivative's runs compact_01 (first
+arrangement, placed, routed and repaired on extracted wires) and compact_02
+(sign-off of that database, with the figures recorded), at 909 ps on the
+updated kit in a die of 42,962 um2. The placed row's hold is the placement
+estimate's at SS.
+rebuild_01 and rebuild_02 (released levels rebuilt byte for byte after
+shared changes), handoff_02 and handoff_03 (the grade's and the derivative's
+hand-off views) reached no new layout and have records without rows.
