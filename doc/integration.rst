@@ -24,7 +24,8 @@ The views handed to the chip are built from the ECO database. The ECO keeps
 the frozen design's ports, pins, pin order, outline and clock tree
 (specification, section 13), and the frozen check of run eco_02 found none of
 them changed, so sections 2 to 4 hold for both databases. Section 13 gives
-the 1.25 GHz grade, a second layout of the block on the updated kit.
+the 1.25 GHz grade, a second layout of the block on the updated kit, and
+section 14 the compact derivative, a smaller footprint of the 1.1 GHz block.
 
 
 1. Outline
@@ -753,3 +754,147 @@ no point near the 10 fF load, and the delay between its points is
 interpolated. The SS view is therefore pessimistic for setup at the stream
 mux, and a top that times hold behind the stream outputs with it keeps 2 ps
 of margin there.
+
+
+14. The compact derivative
+==========================
+
+The compact derivative, dtmb_fec_compact, is release 1.0's 1.1 GHz block in
+a die of 42,962 um2 (specification, section 17), for chips that need the
+block smaller. It was synthesized afresh on the updated kit and signed off in
+run compact_02, and its hand-off views are built in build/compact/handoff
+(run handoff_03). It is a new footprint and not a drop-in: the chip's
+floorplan and bump map are made for it. It keeps the RTL, the cell name
+dtmb_fec, the macros, the clocks and their budgets, the resets, the scan
+chains, the pin edges and the pin order of the ECO database, so sections 2.1,
+2.3, 5.1, 5.2, 7 and 10 hold for it with the figures below.
+
+14.1 Footprint and pins
+-----------------------
+
+Table 18 gives the derivative's outline beside the ECO database's.
+
+.. table:: Table 18. Outline of the derivative
+
+   ==================  ======================  ======================
+   Figure              ECO, eco_02             Compact, compact_02
+   ==================  ======================  ======================
+   Die (outline)       240.192 x 222.480 um    193.104 x 222.480 um
+   Die area            53,438 um2              42,962 um2
+   Core                235.872 x 218.160 um    188.784 x 218.160 um
+   Utilization         48.0 % at the start,    60.2 % at the start,
+                       52.8 % routed           64.0 % routed
+   Standard cells      85,283, no SLVT         78,390, 3.8 % SLVT
+   ==================  ======================  ======================
+
+The pins come from the same pin order file as the ECO database's, and the
+west and east pins stand at the same heights. The pass-through pins follow
+the PM column, which stands 12.096 um further west, so pass_in and pass_out
+take 9.936 um to 43.186 um instead of 22.03 um to 55.28 um, with pass_out[i]
+above pass_in[i] as before. clk_fab (60 to 64 um) and rst_core_n and clk_core
+(116 to 122 um) keep their positions on the south edge. Table 19 gives the
+groups that differ from Table 5.
+
+.. table:: Table 19. Pin groups of the derivative that differ from Table 5
+
+   =====  ===============  ========  ===========  ====
+   Edge   Stretch (um)     Layers    Ports        Pins
+   =====  ===============  ========  ===========  ====
+   south  9.936 to 43.186  M5, M7    pass_in      288
+   north  9.936 to 43.186  M5, M7    pass_out     288
+   east   on x = 193.104   M4, M6    as Table 5   245
+   =====  ===============  ========  ===========  ====
+
+The bumps still repeat every 43.2 um for each net, so the instance pitch is
+a multiple of 43.2 um. Table 20 gives the smallest pitches for the
+derivative. The y pitch and its channel are the ECO database's.
+
+.. table:: Table 20. Instance pitch of the derivative
+
+   ===========  ========  ============  ==========================
+   Direction    Pitch     Bump pitches  Channel between instances
+   ===========  ========  ============  ==========================
+   y (column)   259.2 um  6             36.72 um
+   x (row)      216.0 um  5             22.90 um
+   x (row)      259.2 um  6             66.10 um
+   ===========  ========  ============  ==========================
+
+14.2 Supply pins
+----------------
+
+The M8 and M9 mesh keeps the ECO database's pitch of 10.8 um and its offset
+from the die's lower left corner. VDD has 17 M9 straps, centred at x =
+9.36 um + k x 10.8 um for k = 0 to 16, and VSS 18, at x = 6.16 um + k x
+10.8 um for k = 0 to 17, from y = 2.151 um to 220.329 um. The IR analysis
+takes the supply from the same staggered bump array as Table 10, cut at the
+narrower die: 25 VDD pads at x = 9.36, 52.56, 95.76, 138.96 and 182.16 um,
+and 20 VSS pads at x = 27.76, 70.96, 114.16 and 157.36 um, at the y of
+Table 10. The positions stand in signoff/dtmb_fec_compact_supply.toml.
+
+14.3 Power and IR drop
+----------------------
+
+Table 21 gives the derivative's power at TT with the activity of the
+workload run, beside the ECO database's.
+
+.. table:: Table 21. Power at the workload, TT (mW)
+
+   ==========================  ======  ==========
+   Group                       eco_02  compact_02
+   ==========================  ======  ==========
+   sequential                  27.2    27.3
+   combinational               9.0     8.8
+   clock network               10.5    10.4
+   SRAM macros (estimate)      67.8    67.7
+   total                       114.6   114.2
+   leakage, within the total   1.3     1.3
+   ==========================  ======  ==========
+
+Eight instances of the derivative draw about 914 mW at this workload, 163 mA
+for each instance and each rail at 0.70 V. The block drops 1.22 % (8.51 mV)
+on VDD, worst at the clock buffer clkbuf_6_0__f_clk_core at (7.29,
+133.65) um, and 1.34 % (9.38 mV) on VSS, worst at a register of the HD
+buffer at (189.89, 36.18) um. The chip's grid may therefore drop 1.78 %
+(12.49 mV) on VDD and 1.66 % (11.62 mV) on VSS between its supply and the
+bumps at the block, 0.30 % and 0.11 % more than the ECO database leaves.
+The block draws its current through 25 VDD and 20 VSS bumps instead of 30
+and 25, so each bump carries about a fifth more current on VDD and a
+quarter more on VSS, and the chip checks its bump current rules for that.
+
+14.4 Clocks and pass-through
+----------------------------
+
+Table 22 gives the derivative's clock and pass-through figures beside the
+ECO database's.
+
+.. table:: Table 22. Clocks and pass-through of the derivative
+
+   ===================================  ======================  ======================
+   Figure                               ECO, eco_02             Compact, compact_02
+   ===================================  ======================  ======================
+   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   305.9 / 227.3 / 183.1
+                                        ps                      ps
+   clk_core port skew, SS               11.7 ps (limit 45.5)    10.6 ps (limit 45.5)
+   clk_fab latency, SS                  195.9 ps                183.9 ps
+   clk_reg latency, SS                  60.5 ps                 71.7 ps
+   pass-through input, setup margin SS  359.4 ps                359.7 ps
+   pass-through output, setup margin    322.8 ps                340.3 ps
+   SS
+   pass-through input, hold margin FF   18.6 ps                 22.9 ps
+   pass-through output, hold margin FF  57.2 ps                 54.2 ps
+   hop budget left to the top           757.2 ps                775.0 ps
+   clk_fab lateness allowed on the hop  75.8 ps                 77.1 ps
+   ===================================  ======================  ======================
+
+The hop figures follow section 5.3: of the 1,225 ps, the output uses
+234.7 ps and the input 215.3 ps. A chain is built of one footprint only,
+since the hop figures are measured for equal instances.
+
+14.5 Liberty views
+------------------
+
+The derivative's views have the names of section 11 and are used in the same
+way, with the abstract LEF carrying the derivative's outline. At SS, TT and
+FF every compared arc agrees with the routed database within 2.39, 2.34 and
+2.27 ps, the largest being the register port's read data, later in the view
+than in the layout (run handoff_03).
