@@ -1171,28 +1171,32 @@ the routed databases of the ECO (run eco_02) and of the grade (run grade_02)
 with scripts/region_usage.py. Density is the cell area over the row area.
 Demand is the length of wire on a layer in the region over its tracks in the
 region, without blockages, so it reads low over macros and straps. The
-gcells over capacity are those of each level's first global route. Table 22
-gives the figures.
+routed demand is that of the ECO's routed wires. The global-route demand is
+that of the grade's final placement routed again by OpenROAD's global
+router with the flow's layers and track reserve, because the flow's own
+global-route database cannot be read outside the layout tool. The gcells
+over capacity are those of each level's first global route. Table 22 gives
+the figures.
 
 .. table:: Table 22. Regions of release 1.0's floorplan
 
-   ================================  ======  ==============  ===========  ============  ==========
-   Region                            Width   Cells, ECO /    Density,     Worst layer,  Gcells over
-                                     um      grade, um2      ECO / grade  ECO           capacity,
-                                                                                        frozen / grade
-   ================================  ======  ==============  ===========  ============  ==========
-   ingest and channel context        19.9    536 / 545       14 / 14 %    M5 13 %       0 / 0
-   PM column and corridor            35.4    309 / 308       35 / 35 %    M6 26 %       64 / 58
-   rotator and lane array            77.8    9,383 / 8,842   57 / 53 %    M5 38 %       5 / 21
-   west 10 um of the lane array      10.0    1,289 / 1,305   59 / 60 %    M5 63 %       4 / 20
-   CM columns and channel            45.7    no rows         \-           M6 21 %       0 / 2
-   CM channel alone                  12.2    no rows         \-           M6 15 %       0 / 0
-   CM to HD gap                      20.0    762 / 770       28 / 29 %    M3 15 %       0 / 0
-   HD column                         16.7    no rows         \-           M6 9 %        0 / 0
-   output stage and register file    20.4    1,184 / 959     29 / 23 %    M5 20 %       0 / 0
-   rows south of CM and HD           82.4    5 / 7           0.3 %        M4 4 %        0 / 0
-   rows north of CM and HD           82.4    129 / 140       7 / 8 %      M4 7 %        0 / 0
-   ================================  ======  ==============  ===========  ============  ==========
+   ==============================  =====  =============  ===========  ============  =============  ==============
+   Region                          Width  Cells, ECO /   Density,     Routed wire,  Global route,  Gcells over
+                                   um     grade, um2     ECO / grade  worst layer,  worst layer,   capacity,
+                                                                      ECO           grade          frozen / grade
+   ==============================  =====  =============  ===========  ============  =============  ==============
+   ingest and channel context      19.9   536 / 545      14 / 14 %    M5 13 %       M3 23 %        0 / 0
+   PM column and corridor          35.4   309 / 308      35 / 35 %    M6 26 %       M6 20 %        64 / 58
+   rotator and lane array          77.8   9,383 / 8,842  57 / 53 %    M5 38 %       M3 49 %        5 / 21
+   west 10 um of the lane array    10.0   1,289 / 1,305  59 / 60 %    M5 63 %       M3 54 %        4 / 20
+   CM columns and channel          45.7   no rows        \-           M6 21 %       M6 19 %        0 / 2
+   CM channel alone                12.2   no rows        \-           M6 15 %       M6 17 %        0 / 0
+   CM to HD gap                    20.0   762 / 770      28 / 29 %    M3 15 %       M3 24 %        0 / 0
+   HD column                       16.7   no rows        \-           M6 9 %        M6 8 %         0 / 0
+   output stage and register file  20.4   1,184 / 959    29 / 23 %    M5 20 %       M3 25 %        0 / 0
+   rows south of CM and HD         82.4   5 / 7          0.3 %        M4 4 %        M2 5 %         0 / 0
+   rows north of CM and HD         82.4   129 / 140      7 / 8 %      M4 7 %        M2 12 %        0 / 0
+   ==============================  =====  =============  ===========  ============  =============  ==============
 
 The crowding of release 1.0 lies at the PM pins. The first global routes
 put 58 to 64 gcells over capacity over the east half of the PM column and 4
@@ -1301,3 +1305,29 @@ compact`` and ``make signoff_compact`` build and sign it off. The sign-off
 configuration's [frozen] table starts from release 1.0's ECO database and
 keeps the ports and the pin order (edge and order), since the pin positions
 and the outline change by design.
+
+17.6 Results
+------------
+
+The first arrangement met every target, so no second arrangement and no RTL
+change were needed (run compact_01). Its first global route left 55 gcells
+over the router's adjusted capacity, 42 of them at the PM pins, against 81
+in the grade and 69 in release 1.0, and none over the real capacity. Table
+26 gives the derivative's figures beside those of release 1.0's ECO
+database.
+
+.. table:: Table 26. Results of the compact derivative
+
+   ===================================  ===============  ===============  ====================
+   Figure                               Release 1.0 ECO  Compact          Runs
+   ===================================  ===============  ===============  ====================
+   die area                             53,438 um2       42,962 um2       eco_02, compact_02
+   starting utilization                 48.0 %           60.2 %           place_02, compact_01
+   cells after synthesis                61,047           61,112           place_02, compact_01
+   SLVT share, routed                   0.0 %            3.8 %            eco_02, compact_02
+   setup slack at SS, routed            +39.7 ps         +94.5 ps         eco_02, compact_02
+   hold slack at FF, routed             +18.6 ps         +18.6 ps         eco_02, compact_02
+   static IR drop, VDD                  1.52 %           1.22 %           eco_02, compact_02
+   static IR drop, VSS                  1.45 %           1.34 %           eco_02, compact_02
+   power at the workload, TT            114.6 mW         114.2 mW         eco_02, compact_02
+   ===================================  ===============  ===============  ====================

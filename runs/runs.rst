@@ -60,6 +60,7 @@ arrangement, placed, routed and repaired on extracted wires) and compact_02
 (sign-off of that database, with the figures recorded), at 909 ps on the
 updated kit in a die of 42,962 um2. The placed row's hold is the placement
 estimate's at SS.
-rebuild_01 and rebuild_02 (released levels rebuilt byte for byte after
+regions_01 (region measures of the released layouts), rebuild_01 and
+rebuild_02 (released levels rebuilt byte for byte after
 shared changes), handoff_02 and handoff_03 (the grade's and the derivative's
 hand-off views) reached no new layout and have records without rows.
