@@ -1331,3 +1331,8 @@ database.
    static IR drop, VSS                  1.45 %           1.34 %           eco_02, compact_02
    power at the workload, TT            114.6 mW         114.2 mW         eco_02, compact_02
    ===================================  ===============  ===============  ====================
+
+The release run of release 1.2 (run release_03, commit 77b4d68) rebuilt the
+derivative from a clean checkout into the same DEF, netlist and GDS, byte
+for byte, and the sign-off command signed it off with the release bars
+(SIGNOFF PASS, 30 checks passed), with the figures of Table 26.
