@@ -35,6 +35,10 @@ marks a figure that the run did not reach.
    compact1  5445eba   43     74,436   detailed placement  0.0       0.0       20.1       0.0981    -    25,632
    compact1  5445eba   43     84,225   finish (flow)       98.7      0.0       18.8 (FF)  55 cells  0    26,360
    compact2  77b4d68   43     84,225   sign-off (PASS)     94.5      0.0       18.6 (FF)  55 cells  0    26,360
+   rel_03 F  77b4d68   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   rel_03 E  77b4d68   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
+   rel_03 G  77b4d68   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
+   rel_03 C  77b4d68   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -60,6 +64,8 @@ arrangement, placed, routed and repaired on extracted wires) and compact_02
 (sign-off of that database, with the figures recorded), at 909 ps on the
 updated kit in a die of 42,962 um2. The placed row's hold is the placement
 estimate's at SS.
+rel_03 F, E, G and C are the four levels of the release run release_03 of
+release 1.2, from a clean checkout.
 regions_01 (region measures of the released layouts), rebuild_01 and
 rebuild_02 (released levels rebuilt byte for byte after
 shared changes), handoff_02 and handoff_03 (the grade's and the derivative's
