@@ -7,9 +7,10 @@ specification alone. Each finding is a failing case worked through the design,
 with its severity, the fix now in the specification and the test or run that
 covers it. Rows R1 to R12 come from that review and rows S1 to S5 from a
 second reading of the specification. Rows D1 to D4 come from the review of
-the 1.25 GHz grade (Table 2), and rows E1 to E3 from the review of the
-compact derivative (Table 3). The tables name the covering runs and report
-no results.
+the 1.25 GHz grade (Table 2), rows E1 to E3 from the review of the compact
+derivative (Table 3), and rows F1 to F6 from the review of the
+iteration-monitor ECO (Table 4). The tables name the covering runs and
+report no results.
 
 Severity is high where the block would send wrong data or miss a limit, medium
 where the fault needs a special case or a later flow step, and low where a
@@ -325,3 +326,99 @@ none.
        by the floorplan check, and the abstract LEF of the hand-off carries
        the outline.
      - floorplan check; hand-off views of the derivative
+
+
+Iteration-monitor ECO
+=====================
+
+The iteration-monitor ECO (specification, section 18) was reviewed once,
+from the requirements, the plan, the released specification and the
+released RTL, for faults in ordinary operation, at limits, resets and mode
+changes, and against the budgets. The RTL shows that done_iterations is
+written with done, that the BCH event follows 14 to 22 cycles later (the
+register file samples done_iterations 15 to 23 edges after its write), that
+one codeword is decoded at a time with its channel taken at done, and that
+MAX_ITER is limited to 1 to 12 at the ingest. F5 and F6 come from checking
+the locked testbench against the plan. Table 4 gives the findings, with
+the fix.
+
+.. list-table:: Table 4. Findings for the iteration-monitor ECO
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - New flip-flops that join the nearest leaf of clk_core can land,
+       beside the register file, on a leaf of the output stage's gated clock
+       (enabled by packet_ready or output_active) or of the BCH unit's. With
+       the stream idle at the BCH event the gate is closed, so CORRECTED[c]
+       moves and LAST does not, and a clear written while the stream is
+       idle is acknowledged and lost. Many new sinks on one leaf buffer
+       would also delay every sink already on it.
+     - high
+     - The new flip-flops take the ungated clk_core leaves that clock the
+       register file's counters, found from the counters' clock pins and
+       spread over them (or one new leaf buffer, listed as an ECO cell).
+       done_iterations takes the leaves of the scheduler's iteration
+       register. The run record gives the insertion delay and skew at the
+       leaves that changed.
+     - equivalence of the ECO netlist with the patched RTL, with the clock
+       gates proved as enables; the patched testbench on the ECO netlist
+       with the stream idle at the update; [frozen] clock_tree with its
+       except list
+   * - F2
+     - New flip-flops that join the chain running nearest them can join
+       chain 7, the 56 clk_reg port registers at the east pins, so a chain
+       crosses from clk_core to clk_reg, which the specification forbids,
+       and shift timing sees the step only as a crossing.
+     - medium
+     - New flip-flops join the nearest clk_core chain (chains 0 to 5), and
+       the specification's scan table gives the new lengths.
+     - check_scan through every chain; the floorplan check's one clock per
+       chain, on the ECO database
+   * - F3
+     - The planned testbench check that no done falls between a codeword's
+       done and its BCH event reads internal signals, which the testbench
+       does not reach and the netlist does not have. A core reset between
+       done and the event drops the event, and the next done then trips a
+       check that has no reset.
+     - medium
+     - The check is an assertion in the RTL patch, cleared by the core
+       reset, with a second assertion for a write and an update in one
+       cycle. The specification gives the spacing and its derivation.
+     - the assertions in the RTL runs of the patched testbench, the core
+       reset run among them; the derivation in the specification, section
+       18.3
+   * - F4
+     - The routed base database is filled, so with every unchanged cell
+       locked the new cells find no free site, and filling the rows again
+       after removing the fill changes cells that the [frozen] placement
+       check counts.
+     - medium
+     - The fillers are removed first, the unchanged logic and the tap
+       cells are locked, the rows are filled again after routing, and the
+       replaced fillers are listed under except with the reason.
+     - [frozen] placement of dtmb_fec_eco2 with its except list; DRC and
+       routing checks
+   * - F5
+     - The locked testbench already has twelve runs, the most that sign-off
+       takes, in 40 seconds together, so a new run for the register would
+       go over the limit.
+     - medium
+     - The new checks join existing runs in the patched copy (registers,
+       rates, channels and resets), and the copy's runs stay within 40
+       seconds together.
+     - bench check of dtmb_fec_eco2 (run count and time)
+   * - F6
+     - With 0x40 taken out of the locked list of unmapped addresses, no
+       unmapped address between ITER_MONITOR[3] and 0x7C is tested, so a
+       decode that repeats the new registers over 0x50 to 0x7C passes every
+       test.
+     - low
+     - The patched copy tests 0x50 in place of 0x40.
+     - +test=registers of the patched testbench; mutants on the patched
+       decode

@@ -286,17 +286,19 @@ read 0 and ignore writes. Table 6 gives the register map.
 
 .. table:: Table 6. Register map
 
-   ======== ============= ================= ============ ==========================================================
-   Address  Name          Access            Reset        Content
-   ======== ============= ================= ============ ==========================================================
-   0x00     ID            RO                0xD7B0_FEC1  constant
-   0x04     CONTROL       RW                0x0000_000F  [3:0] channel enables, bit c for channel c
-   0x08     ITERATION     RW                0x0000_020C  [3:0] MAX_ITER, [11:8] MIN_ITER
-   0x0C     STATUS        RO                0x0000_0000  [3:0] codewords holding slots (0 to 10), [4] decoder busy
-   0x10     INGEST_ERRORS RW, write clears  0x0000_0000  ingest error count
-   0x20+4c  CORRECTED[c]  RW, write clears  0x0000_0000  BCH codewords of channel c corrected (c = 0 to 3)
-   0x30+4c  FAILED[c]     RW, write clears  0x0000_0000  BCH codewords of channel c failed (c = 0 to 3)
-   ======== ============= ================= ============ ==========================================================
+   ======== =============== ================= ============ ==========================================================
+   Address  Name            Access            Reset        Content
+   ======== =============== ================= ============ ==========================================================
+   0x00     ID              RO                0xD7B0_FEC1  constant
+   0x04     CONTROL         RW                0x0000_000F  [3:0] channel enables, bit c for channel c
+   0x08     ITERATION       RW                0x0000_020C  [3:0] MAX_ITER, [11:8] MIN_ITER
+   0x0C     STATUS          RO                0x0000_0000  [3:0] codewords holding slots (0 to 10), [4] decoder busy
+   0x10     INGEST_ERRORS   RW, write clears  0x0000_0000  ingest error count
+   0x20+4c  CORRECTED[c]    RW, write clears  0x0000_0000  BCH codewords of channel c corrected (c = 0 to 3)
+   0x30+4c  FAILED[c]       RW, write clears  0x0000_0000  BCH codewords of channel c failed (c = 0 to 3)
+   0x40+4c  ITER_MONITOR[c] RW, write clears  0x0000_0000  [3:0] LAST, [11:8] PEAK of channel c (c = 0 to 3),
+                                                           level dtmb_fec_eco2 only
+   ======== =============== ================= ============ ==========================================================
 
 A write to a read-only register is ignored and acknowledged. A register reads
 back the value written. MAX_ITER applies as 1 when it holds 0 and as 12 when it
@@ -308,6 +310,13 @@ transfer of beat 0 of a codeword being loaded until the last beat of its packet
 is transferred. STATUS[4] is high while the decoder runs iterations on a
 codeword.
 
+ITER_MONITOR[c] exists only in the level dtmb_fec_eco2 (release 1.3). In the
+levels dtmb_fec, dtmb_fec_eco, dtmb_fec_1g25 and dtmb_fec_compact the addresses
+0x40 to 0x4C are unmapped and read 0 like every other unmapped address. The
+unmapped words are 0x14 to 0x1C and 0x50 to 0xFC in dtmb_fec_eco2, and 0x14 to
+0x1C and 0x40 to 0xFC in the other levels, so 0x50 is the first unmapped word
+after ITER_MONITOR[3].
+
 4.2 Counters
 ------------
 
@@ -317,6 +326,18 @@ channel c by verdict. They increase when a codeword's decoding ends, by the
 number of its BCH codewords with that verdict, all at once, before its packet
 is sent. Every counter is 32 bits and saturates at 0xFFFF_FFFF. A write of any
 value clears a counter.
+
+ITER_MONITOR[c] follows the iterations of channel c. LAST is the number of
+iterations n run on the channel's last decoded codeword, counting the one in
+which decoding stopped, and PEAK is the largest LAST since the register was
+last cleared. Every codeword that is decoded updates the register of its own
+channel once, in the clk_core cycle in which CORRECTED[c] and FAILED[c] take
+its verdicts. LAST then becomes n and PEAK becomes the larger of PEAK and n, so
+a host that sees the counters move reads LAST of the same codeword. A codeword
+dropped or discarded at ingest (sections 2.3 and 2.4) is never decoded and
+gives no update. MAX_ITER applies as 1 when it holds 0 and as 12 above 12
+(section 4.1), so n lies in 1 to 12 and PEAK is never 0 after an update. A
+write of any value clears both fields.
 
 4.3 Register-port handshake
 ---------------------------
@@ -403,11 +424,18 @@ Table 7 gives what a reset of each domain alone does.
        reset ends, so a write lands on the reset values. An access already
        performed completes with its read data, and its write is replaced by
        the reset value.
+   * - rst_core_n alone, effect on ITER_MONITOR[c] (dtmb_fec_eco2)
+     - LAST and PEAK return to 0. A codeword whose decoding ended before the
+       reset and whose verdicts had not yet reached the counters gives no
+       update.
    * - rst_reg_n alone
      - The handshake in progress is dropped, and reg_ack and reg_rdata go
        low. A write in flight takes effect or not, and a read in flight is
        lost. Registers, counters, decoding, the stream and the pass-through
        are not affected.
+   * - rst_reg_n alone, effect on ITER_MONITOR[c] (dtmb_fec_eco2)
+     - LAST and PEAK keep their values, as the counters do. A clear in
+       flight takes effect or not, like any write.
    * - none (pass-through)
      - With clk_fab running from power-up, pass_out holds the value of
        pass_in of two cycles earlier from the second rising edge of clk_fab.
@@ -435,6 +463,11 @@ resource.
      - The read returns the value before the event.
    * - Counted event at 0xFFFF_FFFF
      - The counter stays at 0xFFFF_FFFF.
+   * - Write to ITER_MONITOR[c] and an update of it in the same clk_core
+       cycle
+     - The clear comes first, so LAST and PEAK both hold the codeword's n.
+   * - Read of ITER_MONITOR[c] and an update of it in the same clk_core cycle
+     - The read returns the value before the update.
    * - Write to CONTROL or ITERATION and beat 0 in the same clk_core cycle
      - Beat 0 samples the value before the write. The write applies from the
        next beat 0 (section 2.5).

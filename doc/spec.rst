@@ -1336,3 +1336,288 @@ The release run of release 1.2 (run release_03, commit 77b4d68) rebuilt the
 derivative from a clean checkout into the same DEF, netlist and GDS, byte
 for byte, and the sign-off command signed it off with the release bars
 (SIGNOFF PASS, 30 checks passed), with the figures of Table 26.
+
+
+18. Iteration-monitor ECO
+=========================
+
+18.1 Change
+-----------
+
+The decoder knows how many iterations each codeword took, and the register
+file counts the corrected and failed BCH codewords of each channel. The
+iteration count is the early measure of a channel's margin, because it
+rises well before BCH codewords begin to fail, but the host could not read
+it. Release 1.3 adds one register per channel, ITER_MONITOR[c], which holds
+the iterations of the channel's last decoded codeword (LAST) and the largest
+count since the register was cleared (PEAK). Its address, fields, update
+rule, reset and the requests that meet on it are given in the dtmb_fec
+interface document (sections 4.1, 4.2, 7 and 8).
+
+The block is already in the chip's database, so the register is added by a
+functional ECO on release 1.0's kit-update ECO database (level dtmb_fec_eco,
+run eco_02), not by a new layout. The new level is dtmb_fec_eco2. The RTL
+stays frozen at commit 14b595f, and the frozen design, the kit-update ECO,
+the 1.25 GHz grade and the compact derivative are not changed and keep
+rebuilding byte for byte. None of them has the register, and its addresses
+read 0 there like every unmapped address.
+
+18.2 RTL change
+---------------
+
+The change is a patch (eco/iter_monitor_rtl.patch) that the build applies to
+a copy of the RTL for this level alone. It touches two files. Table 27 gives
+the change by module.
+
+.. list-table:: Table 27. RTL change by module
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Change
+   * - dtmb_fec
+     - done_iterations of the decoder is connected to the register file. A
+       register verdict_pending and an assertion check the spacing of
+       section 18.3.
+   * - reg_file
+     - New input done_iterations. Write decode of words 0x10 to 0x13
+       (addresses 0x40 to 0x4C), a 4-bit LAST and a 4-bit PEAK register per
+       channel, and their read data ({PEAK, LAST} in bits [11:8] and [3:0]).
+       LAST and PEAK of channel c are updated in the cycle in which
+       bch_event is high with bch_channel = c, the same cycle in which the
+       counters take the verdicts. A write clears both, and a write and an
+       update in one cycle load n into both. An assertion checks that case.
+   * - layer_scheduler
+     - Not changed. done_iterations is written with done when decoding
+       stops and holds the count until the next done. Synthesis removed its
+       four flip-flops from the frozen netlist because nothing read them,
+       and the patched RTL brings them back.
+
+The two assertions run in RTL simulation only. The first sets
+verdict_pending at done and clears it at bch_event and at the core reset,
+and it fails when done comes while verdict_pending is set, which would be a
+second done between a codeword's done and its BCH event. A core reset in
+those cycles drops the event, so it clears the wait. The second checks, for
+each channel, that LAST and PEAK both hold the sampled done_iterations in
+the cycle after a write and an update met. done and bch_event are internal
+and do not exist in the netlist, and the testbench does not reach inside
+the design, so the checks are in the RTL. verdict_pending has no load
+outside the assertion and is removed by synthesis, as done_iterations was
+from the frozen netlist.
+
+The new flip-flops are the 32 of LAST and PEAK and the four of
+done_iterations. The 32 read-data flip-flops of the register file are
+already in the netlist, and only their input logic changes. The plan counts
+some 150 to 300 cells for the whole change.
+
+18.3 Sampling of done_iterations
+--------------------------------
+
+The register file takes done_iterations at the BCH event, not at done. The
+value must therefore hold from done until the event, and this spacing is the
+change's one timing assumption inside clk_core.
+
+Let done be high in cycle 0. bch_log is idle, so its sequence starts at the
+end of cycle 0. Its three stages (syndrome, discrete logarithm, verdict)
+move on every second cycle, first in cycle 2, so BCH codeword b is counted
+at the advance of cycle 6 + 2b. After the last of the nb BCH codewords,
+finished is high in cycle 5 + 2nb and bch_event in cycle 6 + 2nb. The clock
+gate of the BCH unit is held open by done and then by bch_log's own active
+flag, so no edge is lost. The record of the verdicts is requested in the
+same cycle as the event and may wait for the port of HD1 while the output
+stage reads columns, but the event does not wait for it. The spacing
+therefore depends on the rate alone. Table 28 gives it.
+
+.. table:: Table 28. Spacing from done to the BCH event
+
+   ======  ==============  =======================  ===========================
+   Rate    BCH codewords   bch_event high in cycle  Edges from the write of
+                                                    done_iterations to its
+                                                    sampling edge
+   ======  ==============  =======================  ===========================
+   0.4     4               14                       15
+   0.6     6               18                       19
+   0.8     8               22                       23
+   ======  ==============  =======================  ===========================
+
+The bounds are set by rate 0.4 (4 BCH codewords) and rate 0.8 (8 BCH
+codewords), through bch_log's sequence over the BCH codewords.
+
+done_iterations changes only at the next done. After done the decoder is
+free, and the ingest accepts beat 0 of the next codeword only when the
+decoder holds no codeword (interface document, section 2.2). The next
+codeword needs its 59 beats and then at least one whole iteration, because
+the stop rule is evaluated only at the end of an iteration (section 3.2). An
+iteration at 43 lanes takes at least 2,743 cycles, at rate 0.8, in the
+model's cycle-level schedule check (2,820 and 2,779 cycles at rates 0.4 and
+0.6). That figure includes the 7 cycles from the iteration end to the next
+first read, which the last iteration replaces by its verdict, so the next
+done comes at least 59 + 2,743 - 7 = 2,795 cycles after done. The sampled
+value is thus stable from 15 to 23 edges before the sampling edge until more
+than 2,770 edges after it.
+
+The path from done_iterations to LAST and PEAK, and the path from bch_event
+to them, stay single-cycle paths of clk_core with no timing exception, and
+the constraints are release 1.0's.
+
+18.4 Targets
+------------
+
+The level has its own limits (signoff/dtmb_fec_eco2.limits.toml), which are
+release 1.0's targets and outline. Table 29 gives the targets beside those
+of release 1.0's kit-update ECO. A target that the table does not list is
+release 1.0's.
+
+.. table:: Table 29. Targets of the iteration-monitor ECO
+
+   ========================================  ========================  ===============================
+   Target                                    Release 1.0 ECO           Iteration-monitor ECO
+   ========================================  ========================  ===============================
+   clk_core, clk_fab, clk_reg, shift         909 ps, 1.25 ns, 10 ns    same
+   setup and hold uncertainty, OCV           25 ps, 8 ps, 5 %          same
+   LLR, stream, pass-through, register       360, 410, 650 ps, 4 ns    same
+   crossings and asynchronous inputs         909 ps                    same
+   die, pins, pin order, outline             fixed at RTL freeze       release 1.0's, held by the
+                                                                       [frozen] table
+   setup at SS by path class                 met, +39.7 ps (eco_02)    met, no class outside the
+                                                                       register file and the
+                                                                       done_iterations path loses
+                                                                       more than 5 ps against eco_02
+   hold at FF, repair margin                 met, 16 ps                met, 16 ps
+   pass-through budgets                      650 ps both ways          same
+   static IR drop                            3 % per rail              3 % per rail
+   SLVT share of the cells                   at most 32 %, 0.0 %       at most 32 %, LVT and RVT
+                                                                       cells only
+   banned cells in netlist and GDS           none                      none
+   cycles per codeword at the cap            at most 50,000            at most 50,000, unchanged
+   kit                                       updated                   updated
+   ========================================  ========================  ===============================
+
+The limit of 5 ps holds the ECO to its own logic. Paths outside the change
+keep their cells and nearly all their wires, so a larger loss would show
+that the new cells or the rerouted nets disturbed logic that the change
+does not need. Cycles per codeword cannot change, because the decoder's
+function is not changed.
+
+18.5 ECO stage
+--------------
+
+The ECO is a scripted stage on the routed database of release 1.0's ECO
+(build/eco/final). Its steps are given below:
+
+1. The patched RTL is synthesized with release 1.0's settings on the
+   updated kit, with the banned cells dont-use and the LVT and RVT
+   libraries alone.
+2. The fan-in cones of the changed registers (LAST and PEAK, done_iterations
+   and the register file's read data) are taken from that netlist up to
+   registers and ports that the database already holds. They are copied
+   into the database, and the gates of the old read-data cone that they
+   leave without a load are removed. Every cell and net is found by query.
+3. The new flip-flops are scan flip-flops and join the nearest clk_core
+   chain (chains 0 to 5), never the clk_fab or clk_reg chain. No port is
+   added, and every chain still shifts in one clock.
+4. The clock pins of LAST and PEAK join the ungated clk_core leaves that
+   already clock the register file's counters, found from the counters'
+   clock pins, with at most three new sinks on one leaf buffer. The four
+   done_iterations flip-flops join the leaves of the scheduler's iteration
+   register. The output stage's and the BCH unit's gated clocks lie in the
+   same region and are the same clock for timing, but a flip-flop behind
+   them would miss the update while the stream is idle.
+5. The fillers are removed, the unchanged logic and the tap cells are
+   locked, and the new cells are placed in the freed sites beside the
+   register file and the layer scheduler.
+6. Global routing is incremental. Only nets whose pins changed or moved
+   lose their wires before detailed routing.
+7. Setup, hold and slew are repaired on the extracted wires at SS and FF,
+   with release 1.0's hold margin of 16 ps.
+8. The rows are filled again and the GDS is merged.
+
+The ECO netlist is proved equal to the patched RTL, with the clock gates
+proved as enables. The sign-off configuration (signoff/dtmb_fec_eco2.toml)
+has a [frozen] table against release 1.0's ECO database. It keeps ports,
+pins, pin order and outline, and placement and clock tree are unchanged
+but for the ECO's own cells, the gates it removed and the fillers it
+replaced, each listed under except with its reason. Every corner takes the
+updated extraction rules.
+
+The change is not metal-only. The released databases carry no spare cells,
+so new cells must be placed, and the new GDS replaces the block's whole GDS
+in the chip's database.
+
+Table 30 lists the files of the level. Everything else is release 1.0's ECO.
+
+.. table:: Table 30. Files of the iteration-monitor ECO
+
+   ======================================  =====================================================
+   File                                    Content
+   ======================================  =====================================================
+   eco/iter_monitor_rtl.patch              the RTL change of Table 27
+   eco/iter_monitor_tb.patch               the testbench's checks of the register
+   designs/dtmb_fec_eco2.json              design description of the patched copy
+   eco/eco2_settings.tcl                   settings of the stage, by step
+   eco/eco2_cones.py                       the changed registers' cones in the synthesized
+                                           netlist
+   eco/eco2_insert.tcl                     cones copied in, dead gates removed, scan, clock
+                                           leaves, placement
+   eco/eco2_repair.tcl                     repair on the extracted wires
+   signoff/dtmb_fec_eco2.limits.toml       the specification's limits for the level
+   signoff/dtmb_fec_eco2.toml              sign-off configuration with the [frozen] table
+   ======================================  =====================================================
+
+The testbench and its cases stay locked. The register's checks are the
+second patch, which the build applies to a copy of the testbench. They join
+the existing registers, rates, channels and reset runs, so the run count
+stays at twelve within 40 seconds, and the unmapped-address check reads
+0x50 in place of 0x40.
+
+18.6 Scan chains
+----------------
+
+Table 31 gives the chain lengths of release 1.0 (integration notes, section
+10) and the planned additions. The 36 new flip-flops all go to clk_core
+chains, which grow from 17,256 to 17,292 flip-flops in all. Which chains
+take them follows from their places, so the planned column gives only the
+rule.
+
+.. table:: Table 31. Scan chains of the iteration-monitor ECO
+
+   =====  ========  ======================  =============================  ==============
+   Chain  Clock     Release 1.0 (final_01,  Planned                        Measured
+                    eco_02)
+   =====  ========  ======================  =============================  ==============
+   0      clk_core  2,875                   2,875 and the new flip-flops   to be measured
+                                            nearest it
+   1      clk_core  2,876                   likewise                       to be measured
+   2      clk_core  2,876                   likewise                       to be measured
+   3      clk_core  2,876                   likewise                       to be measured
+   4      clk_core  2,876                   likewise                       to be measured
+   5      clk_core  2,877                   likewise                       to be measured
+   0-5    clk_core  17,256                  17,292 (36 added)              to be measured
+   6      clk_fab   576                     576, unchanged                 to be measured
+   7      clk_reg   56                      56, unchanged                  to be measured
+   =====  ========  ======================  =============================  ==============
+
+18.7 Results
+------------
+
+Table 32 gives the ECO's figures beside those of release 1.0's ECO
+database.
+
+.. table:: Table 32. Results of the iteration-monitor ECO
+
+   =======================================  ===============  ===============  ==========
+   Figure                                   Release 1.0 ECO  Iteration ECO    Runs
+   =======================================  ===============  ===============  ==========
+   flip-flops added                         \-               to be measured
+   cells added / removed / resized / moved  \-               to be measured
+   nets rerouted                            \-               to be measured
+   clock leaf buffers that took new sinks   \-               to be measured
+   insertion delay and skew at those                         to be measured
+   leaves, before and after
+   setup slack at SS, routed                +39.7 ps         to be measured   eco_02
+   largest setup loss of a path class       \-               to be measured
+   against eco_02, outside the change
+   hold slack at FF, routed                 +18.6 ps         to be measured   eco_02
+   static IR drop, VDD / VSS                1.52 / 1.45 %    to be measured   eco_02
+   banned cells in netlist and GDS          0                to be measured   eco_02
+   =======================================  ===============  ===============  ==========
