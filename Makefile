@@ -39,6 +39,16 @@ CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := flow/settings_compact.tcl
 export FLOW_KIT            := $(KIT)
 export FLOW_FLAVOURS       := L R SL
+else ifeq ($(LEVEL),eco2)
+FLOW        ?= build/eco2
+LEVEL_SDC   := constraints/dtmb_fec
+LEVEL_FILES := eco/eco2_settings.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+DESIGN_JSON := designs/dtmb_fec_eco2.json
+LEVEL_SOURCES := build/eco2/copies.done
+CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
+export FLOW_LEVEL_SETTINGS := eco/eco2_settings.tcl
+export FLOW_KIT            := $(KIT)
+export FLOW_FLAVOURS       := L R
 else ifeq ($(LEVEL),frozen)
 FLOW        ?= build/flow
 LEVEL_SDC   := constraints/dtmb_fec
@@ -46,10 +56,11 @@ LEVEL_FILES :=
 ROUTED_DB    = $(FLOW)/9_detail_route.odb
 CHECK_LEVEL :=
 else
-$(error LEVEL is frozen, 1g25 or compact, not $(LEVEL))
+$(error LEVEL is frozen, 1g25, compact or eco2, not $(LEVEL))
 endif
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FILES := $(sort constraints/dtmb_fec_clocks.sdc constraints/dtmb_fec_interfaces.sdc \
                $(foreach mode,flow func shift,$(LEVEL_SDC)_$(mode).sdc))
 FLOW_BASE := flow/settings.tcl flow/libraries.tcl tools/tools.mk tools/stage_hook.tcl $(LEVEL_FILES)
@@ -79,8 +90,8 @@ endef
 # ---------------------------------------------------------------------------
 synth: $(FLOW)/synth/$(TOP).v
 
-$(FLOW)/synth.inputs: $(LEVEL_FILES) FORCE
-	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk design.json flow/settings.tcl $(LEVEL_FILES))
+$(FLOW)/synth.inputs: $(LEVEL_FILES) $(LEVEL_SOURCES) FORCE
+	@$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(DESIGN_JSON) flow/settings.tcl $(LEVEL_FILES))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.inputs
 	@mkdir -p $(FLOW)/synth
@@ -285,16 +296,19 @@ GRADE_THREADS    ?= 6
 GRADE_SIGNOFF_OUT ?= build/signoff/$(TOP)_1g25
 GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
+ECO2_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco2
+ECO2_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
+
 COMPACT             := build/compact
 COMPACT_THREADS     ?= 8
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(TOP)_compact
 COMPACT_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-.PHONY: signoff_frozen signoff_eco signoff_1g25 signoff_compact grade compact release
+.PHONY: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 grade compact release
 
 # The levels' runs are independent once the ECO database is built, so
 # make -j 4 signoff runs them side by side.
-signoff: signoff_frozen signoff_eco signoff_1g25 signoff_compact
+signoff: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2
 
 signoff_frozen: finish
 	status=0; \
@@ -330,6 +344,13 @@ signoff_compact: compact eco
 	$(MAKE) LEVEL=compact FLOW=$(COMPACT) -k $(COMPACT_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status
 
+# The iteration-monitor ECO on the kit-update ECO's routed database
+signoff_eco2: eco2 eco2_equivalence
+	status=0; \
+	signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) LEVEL=eco2 -k $(ECO2_OWN_CHECKS) CHECK_ON=routed || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
@@ -355,6 +376,7 @@ release:
 # The update's views are derived from the installed kit into $(KIT). The ECO
 # starts from the frozen routed database and never from a rerun of the flow.
 include tools/eco.mk
+include tools/eco2.mk
 
 KIT_VIEWS := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
 ECO_BASE  := eco/eco_settings.tcl eco/eco_libraries.tcl eco/eco_changes.tcl $(KIT_VIEWS) \
@@ -453,6 +475,115 @@ clean:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Iteration-monitor ECO
+# ---------------------------------------------------------------------------
+# A functional change on release 1.0's routed ECO database. The patched RTL
+# is synthesized with release 1.0's settings on the updated kit, the fan-in
+# cones of the changed registers are copied into the database, and the
+# changed nets are routed, repaired and routed again. Routing, finishing
+# and the GDS merge are the kit-update ECO's own stages.
+ECO2         := build/eco2
+ECO2_PATCHES := eco/iter_monitor_rtl.patch eco/iter_monitor_tb.patch
+ECO2_FINAL   := $(ECO2)/final
+ECO2_CONES   := $(ECO2)/cones/cones.txt
+ECO2_BASE    := eco/eco2_settings.tcl eco/eco2_netlist.tcl tools/eco2.mk tools/eco2_hook.tcl $(ECO_BASE)
+
+ifneq ($(LEVEL),eco2)
+.PHONY: eco2 eco2_synth eco2_insert eco2_route eco2_repair eco2_picture
+
+# Runs one stage on the iteration-monitor ECO: script, input database, output database
+define eco2_stage
+	@mkdir -p $(ECO2)/logs $(ECO2)/reports
+	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) KIT_UPDATE=$(KIT) FLOW_REPORTS=$(ECO2)/reports \
+	  FLOW_VIEWS=$(ECO2)/views ECO2_CONES=$(ECO2_CONES) FLOW_LEVEL_SETTINGS=eco/eco2_settings.tcl FLOW_KIT=$(KIT) \
+	  FLOW_FLAVOURS="L R" $(ECO2_LAYOUT) eco/$(1).tcl > $(ECO2)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(ECO2)/logs/$(1).log; exit 1; }
+	@grep -h '^[a-z_0-9 ]*:' $(ECO2)/logs/$(1).log | grep -v '^\[' | tail -60 || true
+endef
+
+eco2_synth: $(KIT_VIEWS)
+	$(MAKE) LEVEL=eco2 synth
+
+eco2_insert: $(ECO2)/1_eco2_insert.odb
+eco2_route:  $(ECO2)/2_eco_route.odb
+eco2_repair: $(ECO2)/3_eco2_repair.odb
+eco2:        $(ECO2_FINAL)/$(TOP).gds eco2_picture
+
+$(ECO2)/cones.inputs: eco2_synth FORCE
+	@$(call stamp,$(ECO2)/synth/$(TOP).v eco/eco2_cones.py eco/eco2_settings.tcl)
+$(ECO2_CONES): $(ECO2)/cones.inputs
+	python3 -B eco/eco2_cones.py $(ECO2)/synth/$(TOP).v --settings eco/eco2_settings.tcl --out $@
+
+$(ECO2)/eco2_insert.inputs: $(ECO_FINAL)/$(TOP).def $(ECO2_CONES) FORCE
+	@$(call stamp,$(ECO_FINAL)/$(TOP).odb $(ECO2_CONES) eco/eco2_insert.tcl $(ECO2_BASE))
+$(ECO2)/1_eco2_insert.odb: $(ECO2)/eco2_insert.inputs
+	$(call eco2_stage,eco2_insert,$(ECO_FINAL)/$(TOP).odb,$@)
+
+$(ECO2)/eco_route.inputs: $(ECO2)/1_eco2_insert.odb FORCE
+	@$(call stamp,$(ECO2)/1_eco2_insert.odb eco/eco_route.tcl $(ECO2_BASE))
+$(ECO2)/2_eco_route.odb: $(ECO2)/eco_route.inputs
+	$(call eco2_stage,eco_route,$(ECO2)/1_eco2_insert.odb,$@)
+
+$(ECO2)/eco2_repair.inputs: $(ECO2)/2_eco_route.odb FORCE
+	@$(call stamp,$(ECO2)/2_eco_route.odb eco/eco2_repair.tcl $(ECO2_BASE))
+$(ECO2)/3_eco2_repair.odb: $(ECO2)/eco2_repair.inputs
+	$(call eco2_stage,eco2_repair,$(ECO2)/2_eco_route.odb,$@)
+
+$(ECO2)/eco_finish.inputs: $(ECO2)/3_eco2_repair.odb FORCE
+	@$(call stamp,$(ECO2)/3_eco2_repair.odb eco/eco_finish.tcl $(ECO2_BASE))
+$(ECO2_FINAL)/$(TOP).def: $(ECO2)/eco_finish.inputs
+	@mkdir -p $(ECO2_FINAL)
+	$(call eco2_stage,eco_finish,$(ECO2)/3_eco2_repair.odb,$(ECO2_FINAL)/$(TOP).odb)
+
+$(ECO2_FINAL)/$(TOP).gds: $(ECO2_FINAL)/$(TOP).def flow/gds_merge.py
+	FLOW_DEF=$< FLOW_GDS=$@ klayout -zz -r flow/gds_merge.py > $(ECO2)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(ECO2)/logs/gds_merge.log; exit 1; }
+	@tail -3 $(ECO2)/logs/gds_merge.log
+
+eco2_picture: $(ECO2_FINAL)/$(TOP)_routed.png
+
+# The ECO netlist proved equal to the patched RTL
+ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtmb_fec_eco2.json"))["files"]))')
+
+.PHONY: eco2_equivalence
+eco2_equivalence: $(ECO2)/equivalence.pass
+
+$(ECO2)/equivalence.inputs: $(ECO2_FINAL)/$(TOP).def FORCE
+	@$(call stamp,$(ECO2_FINAL)/$(TOP).v $(ECO2_RTL_FILES) tools/equivalence.sh)
+$(ECO2)/equivalence.pass: $(ECO2)/equivalence.inputs
+	$(EQUIVALENCE) $(ECO2)/equivalence $(ECO2_FINAL)/$(TOP).v $(ECO2)/synth/stages $(TOP) $(ECO2_RTL_FILES)
+	@touch $@
+
+$(ECO2_FINAL)/$(TOP)_routed.png: $(ECO2_FINAL)/$(TOP).def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(ECO2)/logs/routed_picture.log 2>&1
+endif
+
+# ---------------------------------------------------------------------------
+# Patched copies of the iteration-monitor ECO
+# ---------------------------------------------------------------------------
+# rtl/ and tb/ stay as frozen. The ECO level builds and tests copies of
+# them with the patches of eco/ applied, and a patch that no longer applies
+# exactly (no offset or fuzz) stops the build.
+.PHONY: eco2_copies
+eco2_copies: $(ECO2)/copies.done
+
+$(ECO2)/copies.inputs: FORCE
+	@$(call stamp,$(sort $(wildcard rtl/*.sv rtl/generated/*.sv tb/*.sv)) $(ECO2_PATCHES))
+$(ECO2)/copies.done: $(ECO2)/copies.inputs
+	rm -rf $(ECO2)/rtl $(ECO2)/tb
+	mkdir -p $(ECO2)
+	cp -r rtl tb $(ECO2)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO2) < $$patch > $(ECO2)/$$(basename $$patch .patch).log 2>&1 \
+	    || { cat $(ECO2)/$$(basename $$patch .patch).log; exit 1; }; \
+	  if grep -q 'offset\|fuzz' $(ECO2)/$$(basename $$patch .patch).log; then \
+	    cat $(ECO2)/$$(basename $$patch .patch).log; echo "$$patch applies only with an offset"; exit 1; \
+	  fi; \
+	done
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Own checks
