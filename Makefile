@@ -344,9 +344,12 @@ signoff_compact: compact eco
 	$(MAKE) LEVEL=compact FLOW=$(COMPACT) -k $(COMPACT_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status
 
-# The iteration-monitor ECO on the kit-update ECO's routed database
+# The iteration-monitor ECO on the kit-update ECO's routed database. The
+# committed frozen table must list the cells that this build removed.
 signoff_eco2: eco2 eco2_equivalence
 	status=0; \
+	python3 -B eco/eco2_frozen.py $(ECO2)/reports/eco2_removed.rpt --out $(ECO2)/frozen.toml \
+	  && diff -u signoff/$(TOP)_eco2_frozen.toml $(ECO2)/frozen.toml || status=1; \
 	signoff run signoff/$(TOP)_eco2.toml --out $(ECO2_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=eco2 -k $(ECO2_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status

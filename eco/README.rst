@@ -149,3 +149,53 @@ of the installed one with one change each.
    cell_map (CI)       committed map with the R delay of A2O1A1Ixp33     ``FAIL  cell_map``, with the diff of that line
                        changed from 16.9 to 16.8 ps
    ==================  ================================================  ========================================================
+
+
+5. Iteration-monitor ECO
+========================
+
+The iteration-monitor ECO (level dtmb_fec_eco2) is a functional change on
+the routed database of the kit-update ECO. The RTL and its tests are two
+patches, which make applies to copies of rtl/ and tb/ in build/eco2. A
+patch that applies only with an offset or fuzz stops the build, so both
+always match the frozen files exactly.
+
+Table 5 lists the files of the ECO.
+
+.. table:: Table 5. Iteration-monitor ECO files
+
+   ======================  ================================================================
+   File                    Content
+   ======================  ================================================================
+   iter_monitor_rtl.patch  ITER_MONITOR registers, decode and read data in reg_file.sv,
+                           done_iterations to the register file in dtmb_fec.sv, and the
+                           two assertions
+   iter_monitor_tb.patch   the checks that the bench's runs gain for ITER_MONITOR
+   eco2_settings.tcl       synthesis kit views, changed registers, anchors, clock-leaf
+                           load, legalization reach and repair margins
+   eco2_cones.py           fan-in cones of the changed registers in the patched netlist
+   eco2_insert.tcl         cones copied, dead cells swept, new cells placed, clock leaves
+                           and scan chains joined, setup of the new cells repaired
+   eco2_netlist.tcl        procedures of the insertion and repair stages
+   eco2_repair.tcl         setup and hold repair on extracted wires, changed nets routed
+   ======================  ================================================================
+
+``make eco2`` runs the stages in order: synthesis of the patched RTL with
+release 1.0's settings on the updated kit (``make LEVEL=eco2 synth``),
+eco2_cones.py, eco2_insert.tcl, the kit-update ECO's eco_route.tcl,
+eco2_repair.tcl, the kit-update ECO's eco_finish.tcl and the GDS merge.
+Each stage saves its database in build/eco2 and is redone only when the
+content of its inputs changes.
+
+eco2_cones.py reads the synthesized netlist and lists, for every register
+whose name matches eco2_registers, the combinational cells between its D
+pin and the register outputs, macro outputs and input ports that feed it.
+The insertion stage finds each of those sources in the database by name,
+creates the cells of the cones with the prefix eco2\_ and the new registers
+as scan flip-flops under their RTL names, and moves the D pins of the
+changed registers to the copied cones. The cells that are then left
+without a load are removed, and so on back towards the sources.
+
+The script stops with ``eco2_cones: FAIL`` and exits with 1 when a pin of
+the netlist has no known direction, a net has two drivers or none, the
+settings name no changed register, or a pattern matches no register.

@@ -26,7 +26,8 @@ lassign [split $signal_layers -] bottom_layer top_layer
 # ---------------------------------------------------------------------------
 # Setup repair changes only the ECO's own cells. Hold repair may also size
 # a cell of the start database, where a hold buffer would cost setup, but
-# moves none.
+# moves none. It pads only the ends under the margin: by default it also
+# padded 842 ends that met 16 ps, with 807 buffers across the block.
 record_frozen_state $block
 set start_area [cell_area $block]
 extract_parasitics -ext_model_file $extraction_rules
@@ -39,7 +40,7 @@ set held [hold_base_cells $block 1]
 repair_timing -setup -setup_margin $eco2_setup_margin {*}$eco2_repair_scope
 release_base_cells $block $held
 set held [hold_base_cells $block 0]
-repair_timing -hold -hold_margin $eco2_hold_margin {*}$eco2_repair_scope
+repair_timing -hold -hold_margin $eco2_hold_margin -hold_missed_only {*}$eco2_repair_scope
 detailed_placement -max_displacement $eco2_max_displacement
 release_base_cells $block $held
 global_route -end_incremental

@@ -66,8 +66,15 @@ set classes [list \
   "rotator and lane array"  [list -to [get_pins -quiet {u_decoder.u_rotator.*/D u_decoder.u_lanes.*/D}]] \
   "from macro outputs"      [list -from $macro_output] \
   "to macro inputs"         [list -to $macro_input] \
+  "register file"           [list -to [get_pins -quiet u_reg_file.*/D]] \
   "all clk_core"            [list -path_group clk_core] \
 ]
+
+# The iteration-monitor ECO brings back the decoder's iteration count.
+set done_iterations [get_pins -quiet u_decoder.u_scheduler.done_iterations*/CLK]
+if {[llength $done_iterations]} {
+  lappend classes "from done_iterations" [list -from $done_iterations]
+}
 
 proc worst_slack {kind options} {
   set worst ""

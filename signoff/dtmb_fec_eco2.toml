@@ -2,9 +2,12 @@
 # dtmb_fec_eco2.toml : sign-off configuration of the iteration-monitor ECO
 # ---------------------------------------------------------------------------
 
-include = ["signoff/dtmb_fec_eco2.limits.toml", "signoff/dtmb_fec_common.toml", "signoff/dtmb_fec_supply.toml"]
+include = ["signoff/dtmb_fec_eco2.limits.toml", "signoff/dtmb_fec_common.toml", "signoff/dtmb_fec_supply.toml",
+           "signoff/dtmb_fec_eco2_frozen.toml"]
 
-# The patched copies of the RTL and the bench, built by make eco2_copies
+# The patched copies of the RTL and the bench, built by make eco2_copies.
+# The [frozen] table, with the ECO's own changes as exceptions, is written by
+# eco/eco2_frozen.py into dtmb_fec_eco2_frozen.toml.
 design = "designs/dtmb_fec_eco2.json"
 
 # The level's build folder, release 1.0's ECO folder, and the updated kit views
@@ -48,3 +51,4 @@ rcx  = "$kit/rcx_patterns.rules"
 [[corner]]
 name = "FF"
 rcx  = "$kit/rcx_patterns.rules"
+
