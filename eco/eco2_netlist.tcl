@@ -142,10 +142,29 @@ proc scan_master {master} {
   return $scan
 }
 
+# The database keeps the brackets of flattened names escaped, as in the DEF,
+# so that only port buses have bit indices.
+proc flat_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# An input port's net past its input buffer, so that no new cell hangs on
+# the port itself
+proc port_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { return $net }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
+  return [[$inst findITerm Y] getNet]
+}
+
 # Net of the database that stands for a net of the patched netlist
 proc cone_net {block name} {
   if {![dict exists $::cone_nets $name]} {
-    set net [odb::dbNet_create $block eco2_$name]
+    set net [odb::dbNet_create $block [flat_name eco2_$name]]
     if {$net eq "NULL"} { error "eco2: cannot create net eco2_$name" }
     dict set ::cone_nets $name $net
   }
@@ -174,7 +193,7 @@ proc copy_cones {block cones} {
   foreach register [dict get $cones registers] {
     lassign $register name master d_net qn_net
     if {[$block findInst $name] eq "NULL"} {
-      set inst [odb::dbInst_create $block [scan_master $master] $name]
+      set inst [odb::dbInst_create $block [scan_master $master] [flat_name $name]]
       [$inst findITerm QN] connect [cone_net $block $qn_net]
       lappend new_registers $inst
     }
@@ -185,7 +204,7 @@ proc copy_cones {block cones} {
     if {$inst_name eq "port"} {
       set bterm [$block findBTerm $net_name]
       if {$bterm eq "NULL"} { error "eco2: no port $net_name" }
-      dict set ::cone_nets $net_name [$bterm getNet]
+      dict set ::cone_nets $net_name [port_net [$bterm getNet]]
       continue
     }
     set inst [$block findInst $inst_name]
@@ -199,7 +218,7 @@ proc copy_cones {block cones} {
     lassign $cell name master_name
     set master [$::db findMaster $master_name]
     if {$master eq "NULL"} { error "eco2: no master $master_name for $name" }
-    set inst [odb::dbInst_create $block $master eco2_$name]
+    set inst [odb::dbInst_create $block $master [flat_name eco2_$name]]
     if {$inst eq "NULL"} { error "eco2: cannot create eco2_$name" }
     dict set cells $name $inst
   }

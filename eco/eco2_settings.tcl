@@ -45,10 +45,10 @@ set eco2_scan_clock clk_core
 # Setup repair sizes and buffers only the ECO's own cells, since every cell
 # of the start database is held dont-touch and locked. Synthesis sized the cones on
 # fan-out estimates, so the new read multiplexer is repaired on placed
-# wires. On extracted wires the ECO's paths get 10 ps of setup margin and
+# wires. On extracted wires the ECO's paths get 20 ps of setup margin and
 # release 1.0's 16 ps of hold margin. Cell moves and the last-gasp steps,
 # which may change the clock tree, stay off.
 set eco2_placed_setup_margin 0
-set eco2_setup_margin        10
+set eco2_setup_margin        20
 set eco2_hold_margin         16
 set eco2_repair_scope        {-skip_cell_moves -skip_last_gasp}

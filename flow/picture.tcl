@@ -12,14 +12,8 @@ read_lef $platform_dir/lef/fakeram7_64x256.lef
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_def $::env(FLOW_DEF)
 
-# Cells named by a pattern, such as an ECO's, in the first highlight group
-if {[info exists ::env(FLOW_PICTURE_MARK)]} {
-  select -type Inst -name $::env(FLOW_PICTURE_MARK) -highlight 0
-}
-
-# Cells, macros and pins, without the supply grid, over the die or an area in um
-set area [expr {[info exists ::env(FLOW_PICTURE_AREA)] ? [list -area $::env(FLOW_PICTURE_AREA)] : {}}]
-save_image -width 1600 {*}$area \
+# Cells, macros and pins, without the supply grid
+save_image -width 1600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(FLOW_PICTURE)
