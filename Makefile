@@ -179,7 +179,9 @@ $(FLOW)/routed_repair.inputs: $(FLOW)/9_detail_route.odb FORCE
 $(FLOW)/10_routed_repair.odb: $(FLOW)/routed_repair.inputs
 	$(call layout_stage,routed_repair,$(FLOW)/9_detail_route.odb,$@)
 
-# Fill, final database, DEF and netlist
+# Fill, final database, DEF and netlist. The iteration-monitor ECO's final
+# database comes from its own stages, which only the top-level make runs.
+ifneq ($(LEVEL),eco2)
 $(FLOW)/finish.inputs: $(ROUTED_DB) FORCE
 	@$(call stamp,$(ROUTED_DB) flow/finish.tcl $(ROUTE_BASE))
 $(FINAL)/$(TOP).def: $(FLOW)/finish.inputs
@@ -197,6 +199,7 @@ routed_picture: $(FINAL)/$(TOP)_routed.png
 $(FINAL)/$(TOP)_routed.png: $(FINAL)/$(TOP).def flow/picture.tcl
 	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW)/logs/routed_picture.log 2>&1
+endif
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -358,7 +361,8 @@ signoff_eco2: eco2 eco2_equivalence
 # Release
 # ---------------------------------------------------------------------------
 # Every level from synthesis, signed off with the release bars, with its own
-# checks and the hand-off views. The four flows run side by side. A sign-off
+# checks and the hand-off views. The four flows run side by side, and the
+# iteration-monitor ECO follows on the kit-update ECO's database. A sign-off
 # run holds about 12 GB of its own beside 1 to 2 GB for each check in
 # progress, so two run at a time at RELEASE_CHECKS checks each, and the next
 # level starts as soon as one ends. The hand-off views are built beside them.
@@ -366,10 +370,12 @@ RELEASE_CHECKS ?= 5
 
 release:
 	$(MAKE) -j 4 finish eco eco_equivalence grade compact
+	$(MAKE) eco2 eco2_equivalence
 	status=0; \
 	{ $(MAKE) handoff && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff && \
-	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
-	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
+	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff && $(MAKE) LEVEL=eco2 handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
+	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 \
+	  SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
 	wait $$views || { tail -20 build/release_handoff.log; status=1; }; \
 	exit $$status
 
@@ -546,6 +552,11 @@ $(ECO2_FINAL)/$(TOP).gds: $(ECO2_FINAL)/$(TOP).def flow/gds_merge.py
 	@tail -3 $(ECO2)/logs/gds_merge.log
 
 eco2_picture: $(ECO2_FINAL)/$(TOP)_routed.png
+
+# Hand-off views of the ECO database, as for the other levels
+.PHONY: handoff_eco2
+handoff_eco2: eco2
+	$(MAKE) LEVEL=eco2 handoff
 
 # The ECO netlist proved equal to the patched RTL
 ECO2_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtmb_fec_eco2.json"))["files"]))')
