@@ -12,6 +12,7 @@ import codes
 import fec
 import ingest
 import ldpc
+import make_cases
 import output
 import schedule
 import scrambler
@@ -272,15 +273,29 @@ def test_schedule_rom_current():
 # Committed case files
 # ---------------------------------------------------------------------------
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+ITERATIONS = os.path.join(CASES, "iterations")
+
+
+def case_names():
+    names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+    return [name for name in names if os.path.isdir(os.path.join(CASES, name)) and name != "iterations"]
+
+
+def read_case(name):
+    folder = os.path.join(CASES, name)
+    beats = []
+    for line in output.read_hex(os.path.join(folder, "beats.hex")):
+        llrs, channel, rate, qam, frame_start = output.parse_beat_line(line)
+        beats.append(ingest.Beat(numpy.array(llrs), channel, rate, qam, frame_start))
+    meta = [int(word, 16) for word in output.read_hex(os.path.join(folder, "meta.hex"))]
+    return beats, meta
 
 
 def test_case_files():
-    names = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+    names = case_names()
     assert names, "no case folders"
     for name in names:
         folder = os.path.join(CASES, name)
-        if not os.path.isdir(folder):
-            continue
         lines = output.read_hex(os.path.join(folder, "beats.hex"))
         expected = output.read_hex(os.path.join(folder, "stream.hex"))
         meta = [int(word, 16) for word in output.read_hex(os.path.join(folder, "meta.hex"))]
@@ -297,6 +312,22 @@ def test_case_files():
         assert meta[6] == len(block.decoded)
         assert meta[8:12] == block.counters.corrected and meta[12:16] == block.counters.failed
         assert meta[16] == block.counters.ingest_errors
+
+
+def test_iteration_files():
+    names = case_names()
+    assert sorted(os.listdir(ITERATIONS)) == sorted([name + ".hex" for name in names] + ["registers.hex"])
+    case_beats = {}
+    for name in names:
+        beats, meta = read_case(name)
+        reset_after = None if meta[5] == 0xFFFFFFFF else meta[5]
+        words = make_cases.case_iterations(beats, meta[2], meta[3], meta[4], reset_after)
+        committed = [int(word, 16) for word in output.read_hex(os.path.join(ITERATIONS, name + ".hex"))]
+        assert committed == words, name
+        assert all(1 <= word & 0xF <= ldpc.MAX_ITER_LIMIT for word in words), name
+        case_beats[name] = beats
+    committed = [int(word, 16) for word in output.read_hex(os.path.join(ITERATIONS, "registers.hex"))]
+    assert committed == make_cases.registers_iterations(case_beats), "registers"
 
 
 def main():
