@@ -11,8 +11,8 @@ results=$log_dir/steps.txt
 mkdir -p "$log_dir"
 : > "$results"
 
-# The run is held to $threads processors. The bench and the three layouts run
-# side by side on them, each layout on half of the threads.
+# The run is held to $threads processors. The benches and the three layouts
+# run side by side on them, each layout on half of the threads.
 processors=$(python3 -c 'import os, sys; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:int(sys.argv[1])])))' "$threads")
 taskset -pc "$processors" $$ > /dev/null || exit 1
 half=$(( threads > 1 ? threads / 2 : 1 ))
@@ -83,6 +83,18 @@ pids="$pids $!"
   step compact_flow      make LEVEL=compact place FLOW_THREADS="$half"
   step compact_floorplan make LEVEL=compact check_floorplan
   step compact_early     signoff run signoff/dtmb_fec_compact.toml -j "$half" --early build/compact/dtmb_fec_placed.def --out build/signoff/ci_early_compact
+) &
+pids="$pids $!"
+
+# The iteration-monitor ECO: both patches applied exactly to the frozen RTL
+# and bench, the generated design description, the patched copy's bench and
+# coverage, the patched RTL's synthesis and the early run on its netlist
+(
+  step eco2_copies  make eco2_copies
+  step eco2_design  sh -c 'python3 scripts/level_design.py --level eco2 --out '"$log_dir"'/dtmb_fec_eco2.json && diff -u designs/dtmb_fec_eco2.json '"$log_dir"'/dtmb_fec_eco2.json && signoff run signoff/dtmb_fec_eco2.toml -j 1 --only lock,design --out build/signoff/ci_design_eco2'
+  step eco2_bench   signoff run signoff/dtmb_fec_eco2.toml -j "$half" --only bench,coverage --out build/signoff/ci_bench_eco2
+  step eco2_synth   make LEVEL=eco2 synth FLOW_THREADS="$half"
+  step eco2_early   signoff run signoff/dtmb_fec_eco2.toml -j "$half" --early build/eco2/synth/dtmb_fec.v --out build/signoff/ci_early_eco2
 ) &
 pids="$pids $!"
 

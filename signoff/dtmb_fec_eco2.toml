@@ -52,3 +52,19 @@ rcx  = "$kit/rcx_patterns.rules"
 name = "FF"
 rcx  = "$kit/rcx_patterns.rules"
 
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# No mutant of the default draw falls in the lines that the RTL patch adds,
+# so two faults are planted there: the write-and-update rule and the read
+# decode of ITER_MONITOR[1]. The bench must fail on each.
+[[fault]]
+patch = "eco/faults/monitor_write_and_update.patch"
+build = "make eco2_copies"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/monitor_read_channel.patch"
+build = "make eco2_copies"
+fails = "bench"
