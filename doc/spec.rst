@@ -1526,11 +1526,15 @@ The ECO is a scripted stage on the routed database of release 1.0's ECO
 5. The fillers are removed, the unchanged logic and the tap cells are
    locked, and the new cells are placed in the freed sites beside the
    register file and the layer scheduler.
-6. Global routing is incremental. Only nets whose pins changed or moved
+6. Setup is repaired on placed wires. Every cell of the start database is
+   then dont-touch and locked, so that only the new cells are sized and
+   buffered.
+7. Global routing is incremental. Only nets whose pins changed or moved
    lose their wires before detailed routing.
-7. Setup, hold and slew are repaired on the extracted wires at SS and FF,
-   with release 1.0's hold margin of 16 ps.
-8. The rows are filled again and the GDS is merged.
+8. Setup (20 ps margin, new cells only) and hold (release 1.0's 16 ps
+   margin, ends under the margin only) are repaired on the extracted wires
+   at SS and FF, and the changed nets are routed again.
+9. The rows are filled again and the GDS is merged.
 
 The ECO netlist is proved equal to the patched RTL, with the clock gates
 proved as enables. The sign-off configuration (signoff/dtmb_fec_eco2.toml)
@@ -1559,9 +1563,13 @@ Table 30 lists the files of the level. Everything else is release 1.0's ECO.
                                            netlist
    eco/eco2_insert.tcl                     cones copied in, dead gates removed, scan, clock
                                            leaves, placement
+   eco/eco2_netlist.tcl                    procedures of the insertion and repair
    eco/eco2_repair.tcl                     repair on the extracted wires
+   eco/eco2_frozen.py                      the [frozen] table with its exceptions
+   eco/faults/\*.patch                     faults planted in the RTL patch at sign-off
    signoff/dtmb_fec_eco2.limits.toml       the specification's limits for the level
-   signoff/dtmb_fec_eco2.toml              sign-off configuration with the [frozen] table
+   signoff/dtmb_fec_eco2.toml              sign-off configuration
+   signoff/dtmb_fec_eco2_frozen.toml       the [frozen] table, written by eco2_frozen.py
    ======================================  =====================================================
 
 The testbench and its cases stay locked. The register's checks are the
@@ -1574,28 +1582,31 @@ stays at twelve within 40 seconds, and the unmapped-address check reads
 ----------------
 
 Table 31 gives the chain lengths of release 1.0 (integration notes, section
-10) and the planned additions. The 36 new flip-flops all go to clk_core
+10) and of the ECO (run eco2_01). The 36 new flip-flops all go to clk_core
 chains, which grow from 17,256 to 17,292 flip-flops in all. Which chains
-take them follows from their places, so the planned column gives only the
-rule.
+take them follows from their places: every new flip-flop lies within 2 um
+of a flip-flop of chain 5, the clk_core chain that runs through the
+register file's rows and the north end of the scheduler.
 
 .. table:: Table 31. Scan chains of the iteration-monitor ECO
 
-   =====  ========  ======================  =============================  ==============
-   Chain  Clock     Release 1.0 (final_01,  Planned                        Measured
-                    eco_02)
-   =====  ========  ======================  =============================  ==============
-   0      clk_core  2,875                   2,875 and the new flip-flops   to be measured
-                                            nearest it
-   1      clk_core  2,876                   likewise                       to be measured
-   2      clk_core  2,876                   likewise                       to be measured
-   3      clk_core  2,876                   likewise                       to be measured
-   4      clk_core  2,876                   likewise                       to be measured
-   5      clk_core  2,877                   likewise                       to be measured
-   0-5    clk_core  17,256                  17,292 (36 added)              to be measured
-   6      clk_fab   576                     576, unchanged                 to be measured
-   7      clk_reg   56                      56, unchanged                  to be measured
-   =====  ========  ======================  =============================  ==============
+   =====  ========  ======================  ==================
+   Chain  Clock     Release 1.0 (final_01,  Iteration ECO
+                    eco_02)                 (eco2_01)
+   =====  ========  ======================  ==================
+   0      clk_core  2,875                   2,875
+   1      clk_core  2,876                   2,876
+   2      clk_core  2,876                   2,876
+   3      clk_core  2,876                   2,876
+   4      clk_core  2,876                   2,876
+   5      clk_core  2,877                   2,913 (36 added)
+   0-5    clk_core  17,256                  17,292
+   6      clk_fab   576                     576
+   7      clk_reg   56                      56
+   =====  ========  ======================  ==================
+
+A scan load now takes 2,913 shift cycles (29.1 us at 10 ns), the length of
+chain 5.
 
 18.7 Results
 ------------

@@ -148,6 +148,11 @@ of the installed one with one change each.
                                                                          found 0``, exit 1, no map written
    cell_map (CI)       committed map with the R delay of A2O1A1Ixp33     ``FAIL  cell_map``, with the diff of that line
                        changed from 16.9 to 16.8 ps
+   eco2_cones.py       settings whose eco2_registers names               ``eco2_cones: FAIL: no register matches
+                       u_reg_file.read_value* in place of                u_reg_file.read_value*``, exit 1
+                       u_reg_file.read_data*
+   eco2_copies (make)  a clone whose rtl/reg_file.sv has one line more   ``eco/iter_monitor_rtl.patch applies only with an
+                       at its top                                        offset``, make stops with error 1
    ==================  ================================================  ========================================================
 
 
