@@ -148,17 +148,17 @@ proc flat_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# An input port's net past its input buffer, so that no new cell hangs on
-# the port itself
-proc port_net {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] != 1} { return $net }
-  set inst [[lindex $loads 0] getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $net }
-  return [[$inst findITerm Y] getNet]
+# An input port feeds the copied cones through a buffer of its own, so that
+# no new cell hangs on the port itself and no existing input buffer takes
+# new load: the reset port's buffer also drives the reset bypass of every
+# register, and more load there cost 28.9 ps on that path in shift mode.
+proc port_net {block bterm} {
+  set name [$bterm getName]
+  set buffer [odb::dbInst_create $block [$::db findMaster $::eco2_port_buffer] [flat_name eco2_port_buffer_$name]]
+  set net [odb::dbNet_create $block [flat_name eco2_port_$name]]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $net
+  return $net
 }
 
 # Net of the database that stands for a net of the patched netlist
@@ -204,7 +204,7 @@ proc copy_cones {block cones} {
     if {$inst_name eq "port"} {
       set bterm [$block findBTerm $net_name]
       if {$bterm eq "NULL"} { error "eco2: no port $net_name" }
-      dict set ::cone_nets $net_name [port_net [$bterm getNet]]
+      dict set ::cone_nets $net_name [port_net $block $bterm]
       continue
     }
     set inst [$block findInst $inst_name]

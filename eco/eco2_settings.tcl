@@ -33,6 +33,9 @@ set eco2_anchors {
 # Up to this many new sinks on one leaf buffer
 set eco2_leaf_sinks 3
 
+# Each input port that a copied cone reads gets a buffer of its own.
+set eco2_port_buffer BUFx2_ASAP7_75t_R
+
 # New cells are legalized within this distance (um, x and y) of their start.
 set eco2_max_displacement {40 20}
 

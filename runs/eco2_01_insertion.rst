@@ -61,27 +61,35 @@ and Table 1 lists what was seen and changed.
                                                multiplexer unbuffered
    8     setup margin 10 ps on extracted       +10.0 ps in the flow, at five        20 ps margin; +23.0 ps, 13 new cells
          wires                                 read-data ends from sample_word      resized, 10 nets routed again
+   9     whole sign-off (run eco2_02, first)   SIGNOFF PASS, but shift-mode setup   every input port that a cone reads gets
+                                               at SS lost 28.9 ps on rst_core_n to  a buffer of its own (eco2_port_buffer),
+                                               the BCH accumulators: the copied     and the existing input buffers take no
+                                               reset multiplexer loaded the reset   new load
+                                               port's buffer, which also drives
+                                               every register's reset bypass
    ====  ====================================  ===================================  ==========================================
 
 2. Result
 =========
 
-The stages of the last try took about 8 minutes together: insertion 3,
-routing 0.5, repair 1, finishing 3 and the GDS merge 0.5. The flow's own
-timing at the end (eco_finish on its extracted wires)::
+With the port buffers (try 9) the stages took about 4 minutes together:
+insertion 2, routing and repair 1, finishing 1 and the GDS merge 0.5. The
+routed repair then had nothing left to do: no cell changed and no net was
+routed again. The flow's own timing at the end (eco_finish on its extracted
+wires)::
 
-   eco_finish: SS     setup        23.0          0.0        0
-   eco_finish: SS     hold         48.9          0.0        0
-   eco_finish: TT     setup       178.7          0.0        0
-   eco_finish: TT     hold         31.0          0.0        0
-   eco_finish: FF     setup       254.1          0.0        0
-   eco_finish: FF     hold         17.5          0.0        0
+   eco_finish: SS     setup        31.8          0.0        0
+   eco_finish: SS     hold         49.3          0.0        0
+   eco_finish: TT     setup       178.8          0.0        0
+   eco_finish: TT     hold         31.3          0.0        0
+   eco_finish: FF     setup       254.2          0.0        0
+   eco_finish: FF     hold         18.2          0.0        0
 
-The worst setup paths are the new read multiplexer's, from the base
-register u_reg_file.sample_word[0] (an SDFHx1 with ten loads that the ECO
-may not resize) to the read-data registers. Every other path keeps the
-kit-update ECO's slack of +31.8 ps or more in the flow. Hold at FF stays
-above the 16 ps margin.
+The worst setup path is the kit-update ECO's own (+31.8 ps in its flow as
+well), and the new read multiplexer's paths, from the base register
+u_reg_file.sample_word[0] (an SDFHx1 with ten loads that the ECO may not
+resize) to the read-data registers, meet the 20 ps margin. Hold at FF stays
+above the 16 ps margin. Sign-off's figures are in run eco2_02.
 
 The new flip-flops joined chain 5, the clk_core chain that runs through
 the register file, which grew from 2,877 to 2,913 flip-flops. Table 2 gives
@@ -111,8 +119,9 @@ gated leaf was used: each leaf was traced to clk_core through buffers only.
 The ECO netlist was proved equal to the patched RTL by the equivalence
 checker (make eco2_equivalence, registers free, scan_en held at 0, about a
 minute). The stage is not metal-only: the released databases carry no
-spare cells, so 590 cells were placed in the sites that the removed fillers
-left, and the rows were filled again after routing.
+spare cells, so 593 cells (554 of the cones, 36 flip-flops and three port
+buffers) were placed in the sites that the removed fillers left, and the
+rows were filled again after routing.
 
 3. Not checked here
 ===================
