@@ -313,10 +313,26 @@ proc place_new_cells {block registers anchors} {
   set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
   set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
 
-  set cells [glob_insts $block eco2_*]
+  # A port buffer stays beside the port's own input buffer, so that the
+  # port's wire stays short and the long run to the cones is the new
+  # buffer's.
+  set cells {}
   set location [dict create]
   foreach inst $registers { dict set location [$inst getName] [dict get $start [$inst getName]] }
-  foreach inst $cells { dict set location [$inst getName] [list $mean_x $mean_y] }
+  foreach inst [glob_insts $block eco2_*] {
+    if {![string match eco2_port_buffer_* [$inst getName]]} {
+      lappend cells $inst
+      dict set location [$inst getName] [list $mean_x $mean_y]
+      continue
+    }
+    set points {}
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend points [centre [$iterm getInst]] }
+    }
+    if {![llength $points]} { error "eco2: [$inst getName] has no neighbour on its port" }
+    dict set location [$inst getName] [lindex $points 0]
+    lappend registers $inst
+  }
 
   for {set round 0} {$round < 8} {incr round} {
     set next [dict create]
@@ -353,7 +369,7 @@ proc place_new_cells {block registers anchors} {
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
   }
-  puts "eco2: [llength $registers] registers and [llength $cells] cone cells placed for legalization"
+  puts "eco2: [llength $registers] registers and port buffers and [llength $cells] cone cells placed for legalization"
 }
 
 # ---------------------------------------------------------------------------
