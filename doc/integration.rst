@@ -898,3 +898,73 @@ way, with the abstract LEF carrying the derivative's outline. At SS, TT and
 FF every compared arc agrees with the routed database within 2.39, 2.34 and
 2.27 ps, the largest being the register port's read data, later in the view
 than in the layout (run handoff_03).
+
+
+15. The iteration-monitor ECO
+=============================
+
+The iteration-monitor ECO, dtmb_fec_eco2, adds ITER_MONITOR[c] at 0x40 +
+4c, the iterations of each channel's last decoded codeword and the largest
+count since the register was cleared (interface document, sections 4.1
+and 4.2; specification, section 18). It is a functional ECO on the ECO
+database of sections 1 to 12, signed off in run eco2_02, and its hand-off
+views are built in build/eco2/handoff (run handoff_04). It keeps the cell
+name dtmb_fec, the outline, the macros, the pins and their shapes, the pin
+order, the M9 supply pins, the clocks and their budgets and the resets, so
+sections 1 to 8 hold for it with the figures below.
+
+15.1 What changes for the chip
+------------------------------
+
+The change is not metal-only. The released database carries no spare
+cells, so the ECO placed 593 cells (554 of logic, 36 flip-flops and three
+port buffers) in the sites of removed fillers and removed 362 cells of the
+old read multiplexer.
+Base layers change in the register file's region, and the new GDS replaces
+the block's whole GDS in the chip's database. The abstract LEF and the pin
+order file are byte for byte those of the ECO database, so the chip's
+floorplan, routing to the block and bump map stay as they are. The Liberty
+views, the netlist and the SPEF are replaced with the ECO's.
+
+Software sees four new registers. In the other levels their addresses read
+0, like every unmapped address, so a driver can tell the levels apart by
+whether ITER_MONITOR ever reads nonzero after traffic. A write of any value
+clears a register, and a core reset clears all four.
+
+The test program changes in one place: chain 5 grows from 2,877 to 2,913
+flip-flops, so a load takes 2,913 shift cycles (29.1 us at 10 ns) instead of
+2,877. The other chains keep their lengths and polarities, and the shift
+protocol of section 10 is unchanged.
+
+15.2 Figures against the ECO database
+-------------------------------------
+
+Table 23 gives the figures that the chip reads, beside the ECO database's.
+
+.. table:: Table 23. The iteration-monitor ECO against the ECO database
+
+   ===================================  ======================  ======================
+   Figure                               ECO, eco_02             Iteration ECO, eco2_02
+   ===================================  ======================  ======================
+   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   307.0 / 231.5 / 188.6
+                                        ps                      ps
+   clk_core port skew, SS               11.7 ps (limit 45.5)    11.7 ps (limit 45.5)
+   clk_fab latency, SS                  195.9 ps                195.9 ps
+   clk_reg latency, SS                  60.5 ps                 60.4 ps
+   Standard cells, routed               85,283, no SLVT         85,514, no SLVT
+   Power at the workload, TT            114.6 mW                114.5 mW
+   Current per rail at 0.70 V           164 mA                  164 mA
+   IR drop in the block, VDD / VSS      1.52 / 1.45 %           1.52 / 1.45 %
+   Left to the chip, VDD / VSS          1.48 / 1.55 %           1.48 / 1.55 %
+   pass-through input, setup SS / hold  359.4 / 18.6 ps         359.4 / 18.6 ps
+   FF
+   pass-through output, setup SS /      322.8 / 57.2 ps         322.8 / 57.2 ps
+   hold FF
+   Liberty views                        build/eco/handoff       build/eco2/handoff
+   ===================================  ======================  ======================
+
+The pass-through stages and their wires were not touched, so the hop budget
+of section 5.3 (757.2 ps) and the clk_fab lateness allowed on the hop
+(75.8 ps) hold unchanged. The Liberty views agree with the layout within
+1.75, 1.74 and 1.62 ps at SS, TT and FF (run handoff_04), as release 1.0's
+do.

@@ -1616,19 +1616,26 @@ database.
 
 .. table:: Table 32. Results of the iteration-monitor ECO
 
-   =======================================  ===============  ===============  ==========
-   Figure                                   Release 1.0 ECO  Iteration ECO    Runs
-   =======================================  ===============  ===============  ==========
-   flip-flops added                         \-               to be measured
-   cells added / removed / resized / moved  \-               to be measured
-   nets rerouted                            \-               to be measured
-   clock leaf buffers that took new sinks   \-               to be measured
-   insertion delay and skew at those                         to be measured
-   leaves, before and after
-   setup slack at SS, routed                +39.7 ps         to be measured   eco_02
-   largest setup loss of a path class       \-               to be measured
-   against eco_02, outside the change
-   hold slack at FF, routed                 +18.6 ps         to be measured   eco_02
-   static IR drop, VDD / VSS                1.52 / 1.45 %    to be measured   eco_02
-   banned cells in netlist and GDS          0                to be measured   eco_02
-   =======================================  ===============  ===============  ==========
+   =======================================  ===============  ================  ==========
+   Figure                                   Release 1.0 ECO  Iteration ECO     Runs
+   =======================================  ===============  ================  ==========
+   flip-flops added                         \-               36                eco2_01
+   cells added / removed / resized / moved  \-               593 / 362 / 0 /   eco2_02
+                                                             0
+   nets rerouted                            \-               1,444             eco2_02
+   clock leaf buffers that took new sinks   \-               13 (11 counter,   eco2_01
+                                                             2 scheduler), at
+                                                             most 3 each
+   insertion delay at those leaves, SS,     278.4-285.8 ps,  281.4-286.6 ps,   eco2_02
+   and spread over them                     7.4 ps           5.1 ps
+   setup slack at SS, routed                +39.7 ps         +39.8 ps          eco_02,
+                                                                               eco2_02
+   largest setup loss of a path class       \-               0.1 ps (3.7 ps    eco2_02
+   against eco_02, outside the change                        on shift-mode
+                                                             reset paths)
+   hold slack at FF, routed                 +18.6 ps         +16.0 ps          eco_02,
+                                                                               eco2_02
+   static IR drop, VDD / VSS                1.52 / 1.45 %    1.52 / 1.45 %     eco_02,
+                                                                               eco2_02
+   banned cells in netlist and GDS          0                0 / 0             eco2_02
+   =======================================  ===============  ================  ==========

@@ -39,6 +39,10 @@ marks a figure that the run did not reach.
    rel_03 E  77b4d68   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
    rel_03 G  77b4d68   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
    rel_03 C  77b4d68   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
+   eco2_1    644653c   43     92,802   routed (flow)       23.0      0.0       17.5 (FF)  0         0    27,197
+   eco2_2a   644653c   43     92,802   sign-off (PASS)     39.5      0.0       15.4 (FF)  0         0    27,197
+   eco2_2b   5d7d5d6   43     92,805   sign-off (PASS)     43.2      0.0       16.5 (FF)  0         0    27,198
+   eco2_2    87b5457   43     92,805   sign-off (PASS)     39.8      0.0       16.0 (FF)  0         0    27,198
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -66,7 +70,14 @@ updated kit in a die of 42,962 um2. The placed row's hold is the placement
 estimate's at SS.
 rel_03 F, E, G and C are the four levels of the release run release_03 of
 release 1.2, from a clean checkout.
-regions_01 (region measures of the released layouts), rebuild_01 and
-rebuild_02 (released levels rebuilt byte for byte after
-shared changes), handoff_02 and handoff_03 (the grade's and the derivative's
-hand-off views) reached no new layout and have records without rows.
+eco2_1 is the iteration-monitor ECO on the routed ECO database (run
+eco2_01, try 8, the flow's slack on extracted wires), and eco2_2a, eco2_2b
+and eco2_2 its three whole sign-offs (run eco2_02): the first two passed but
+lost setup in shift mode on the reset paths, and the third is the level's
+sign-off, with the figures recorded. Their overflow is the incremental
+global route's after rerouting (8 gcells before).
+regions_01 (region measures of the released layouts), rebuild_01 to
+rebuild_03 (released levels rebuilt byte for byte after
+shared changes), handoff_02 to handoff_04 (the grade's, the derivative's
+and the iteration-monitor ECO's hand-off views) reached no new layout and
+have records without rows.

@@ -55,3 +55,17 @@ dtmb_fec_eco,setup_slack_ns,0.039671
 dtmb_fec_eco,synth_cells,61037
 dtmb_fec_eco,timed_endpoints,76030
 dtmb_fec_eco,wire_length_um,882931
+dtmb_fec_eco2,bench_cycles_per_codeword,33942
+dtmb_fec_eco2,cell_area_um2,12334.2
+dtmb_fec_eco2,core_area_um2,51457.8
+dtmb_fec_eco2,die_area_um2,53437.9
+dtmb_fec_eco2,excepted_endpoints,2502
+dtmb_fec_eco2,exceptions,10
+dtmb_fec_eco2,hold_slack_ns,0.015953
+dtmb_fec_eco2,max_delays_ns,0.909
+dtmb_fec_eco2,period_ns,0.909
+dtmb_fec_eco2,power_mw,114.519
+dtmb_fec_eco2,setup_slack_ns,0.039768
+dtmb_fec_eco2,synth_cells,61062
+dtmb_fec_eco2,timed_endpoints,76176
+dtmb_fec_eco2,wire_length_um,888065
