@@ -43,6 +43,11 @@ marks a figure that the run did not reach.
    eco2_2a   644653c   43     92,802   sign-off (PASS)     39.5      0.0       15.4 (FF)  0         0    27,197
    eco2_2b   5d7d5d6   43     92,805   sign-off (PASS)     43.2      0.0       16.5 (FF)  0         0    27,198
    eco2_2    87b5457   43     92,805   sign-off (PASS)     39.8      0.0       16.0 (FF)  0         0    27,198
+   rel_04 F  5c9c2f9   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   rel_04 E  5c9c2f9   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
+   rel_04 G  5c9c2f9   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
+   rel_04 C  5c9c2f9   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
+   rel_04 I  5c9c2f9   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -70,6 +75,8 @@ updated kit in a die of 42,962 um2. The placed row's hold is the placement
 estimate's at SS.
 rel_03 F, E, G and C are the four levels of the release run release_03 of
 release 1.2, from a clean checkout.
+rel_04 F, E, G, C and I are the five levels of the release run release_04
+of release 1.3, from a clean checkout (I the iteration-monitor ECO).
 eco2_1 is the iteration-monitor ECO on the routed ECO database (run
 eco2_01, try 8, the flow's slack on extracted wires), and eco2_2a, eco2_2b
 and eco2_2 its three whole sign-offs (run eco2_02): the first two passed but
