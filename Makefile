@@ -49,6 +49,17 @@ CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := eco/eco2_settings.tcl
 export FLOW_KIT            := $(KIT)
 export FLOW_FLAVOURS       := L R
+else ifeq ($(LEVEL),spares)
+FLOW        ?= build/spares
+LEVEL_SDC   := constraints/dtmb_fec
+LEVEL_FILES := eco/eco2_settings.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+DESIGN_JSON := designs/dtmb_fec_eco2.json
+LEVEL_SOURCES := build/eco2/copies.done
+CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
+CHECK_SYNTH := build/eco2/synth/$(TOP).v
+export FLOW_LEVEL_SETTINGS := eco/eco2_settings.tcl
+export FLOW_KIT            := $(KIT)
+export FLOW_FLAVOURS       := L R
 else ifeq ($(LEVEL),frozen)
 FLOW        ?= build/flow
 LEVEL_SDC   := constraints/dtmb_fec
@@ -56,7 +67,7 @@ LEVEL_FILES :=
 ROUTED_DB    = $(FLOW)/9_detail_route.odb
 CHECK_LEVEL :=
 else
-$(error LEVEL is frozen, 1g25, compact or eco2, not $(LEVEL))
+$(error LEVEL is frozen, 1g25, compact, eco2 or spares, not $(LEVEL))
 endif
 
 DESIGN_JSON ?= design.json
@@ -179,9 +190,10 @@ $(FLOW)/routed_repair.inputs: $(FLOW)/9_detail_route.odb FORCE
 $(FLOW)/10_routed_repair.odb: $(FLOW)/routed_repair.inputs
 	$(call layout_stage,routed_repair,$(FLOW)/9_detail_route.odb,$@)
 
-# Fill, final database, DEF and netlist. The iteration-monitor ECO's final
-# database comes from its own stages, which only the top-level make runs.
-ifneq ($(LEVEL),eco2)
+# Fill, final database, DEF and netlist. The final databases of the
+# iteration-monitor ECO and of the spare stage come from their own stages,
+# which only the top-level make runs.
+ifeq ($(filter $(LEVEL),eco2 spares),)
 $(FLOW)/finish.inputs: $(ROUTED_DB) FORCE
 	@$(call stamp,$(ROUTED_DB) flow/finish.tcl $(ROUTE_BASE))
 $(FINAL)/$(TOP).def: $(FLOW)/finish.inputs
@@ -302,16 +314,19 @@ GRADE_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passth
 ECO2_SIGNOFF_OUT ?= build/signoff/$(TOP)_eco2
 ECO2_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
+SPARES_SIGNOFF_OUT ?= build/signoff/$(TOP)_spares
+SPARES_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned check_spares
+
 COMPACT             := build/compact
 COMPACT_THREADS     ?= 8
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(TOP)_compact
 COMPACT_OWN_CHECKS  ?= check_layout check_scan check_reset check_slvt check_passthrough check_banned
 
-.PHONY: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 grade compact release
+.PHONY: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 signoff_spares grade compact release
 
 # The levels' runs are independent once the ECO database is built, so
 # make -j 4 signoff runs them side by side.
-signoff: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2
+signoff: signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 signoff_spares
 
 signoff_frozen: finish
 	status=0; \
@@ -357,6 +372,14 @@ signoff_eco2: eco2 eco2_equivalence
 	$(MAKE) LEVEL=eco2 -k $(ECO2_OWN_CHECKS) CHECK_ON=routed || status=1; \
 	exit $$status
 
+# The spare cells in release 1.3's database. The spare plan is checked with
+# the level's own checks, on the spare database only.
+signoff_spares: spares spares_equivalence
+	status=0; \
+	signoff run signoff/$(TOP)_spares.toml --out $(SPARES_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) LEVEL=spares -k $(SPARES_OWN_CHECKS) CHECK_ON=routed || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Release
 # ---------------------------------------------------------------------------
@@ -386,6 +409,7 @@ release:
 # starts from the frozen routed database and never from a rerun of the flow.
 include tools/eco.mk
 include tools/eco2.mk
+include tools/spares.mk
 
 KIT_VIEWS := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
 ECO_BASE  := eco/eco_settings.tcl eco/eco_libraries.tcl eco/eco_changes.tcl $(KIT_VIEWS) \
@@ -576,6 +600,88 @@ $(ECO2_FINAL)/$(TOP)_routed.png: $(ECO2_FINAL)/$(TOP).def flow/picture.tcl
 endif
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Groups of spare cells placed into the iteration-monitor ECO's routed
+# database, with no start cell moved and no existing wire changed. The grid
+# comes from the floorplan and the frozen layout's first global route, the
+# tie nets are routed in a scratch session and spliced in, and the
+# kit-update ECO's finishing step fills the rows again.
+SPARES         := build/spares
+SPARES_FINAL   := $(SPARES)/final
+SPARES_GRID    := $(SPARES)/grid.txt
+SPARES_WIRES   := $(SPARES)/tie_wires.txt
+SPARES_BASE    := eco/spares_settings.tcl tools/spares.mk tools/spares_hook.tcl $(ECO2_BASE)
+SPARES_CONGESTION := build/flow/reports/congestion.rpt
+
+ifneq ($(LEVEL),spares)
+.PHONY: spares spares_grid spares_place spares_route spares_splice spares_picture spares_equivalence
+
+# Runs one step of the spare stage: script, input database, output database
+define spares_stage
+	@mkdir -p $(SPARES)/logs $(SPARES)/reports
+	FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) KIT_UPDATE=$(KIT) FLOW_REPORTS=$(SPARES)/reports \
+	  FLOW_VIEWS=$(SPARES)/views SPARES_GRID=$(SPARES_GRID) SPARES_WIRES=$(SPARES_WIRES) \
+	  SPARES_CONGESTION=$(SPARES_CONGESTION) FLOW_LEVEL_SETTINGS=eco/eco2_settings.tcl FLOW_KIT=$(KIT) \
+	  FLOW_FLAVOURS="L R" $(SPARES_LAYOUT) eco/$(1).tcl > $(SPARES)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(SPARES)/logs/$(1).log; exit 1; }
+	@grep -h '^[a-z_0-9 ]*:' $(SPARES)/logs/$(1).log | grep -v '^\[' | tail -60 || true
+endef
+
+spares_grid:   $(SPARES_GRID)
+spares_place:  $(SPARES)/1_spares_place.odb
+spares_route:  $(SPARES_WIRES)
+spares_splice: $(SPARES)/3_spares_splice.odb
+spares:        $(SPARES_FINAL)/$(TOP).gds spares_picture
+
+$(SPARES)/grid.inputs: $(ECO2_FINAL)/$(TOP).def FORCE
+	@$(call stamp,$(ECO2_FINAL)/$(TOP).odb $(SPARES_CONGESTION) eco/spares_grid.tcl $(SPARES_BASE))
+$(SPARES_GRID): $(SPARES)/grid.inputs
+	$(call spares_stage,spares_grid,$(ECO2_FINAL)/$(TOP).odb,$@)
+
+$(SPARES)/place.inputs: $(SPARES_GRID) FORCE
+	@$(call stamp,$(ECO2_FINAL)/$(TOP).odb $(SPARES_GRID) eco/spares_place.tcl $(SPARES_BASE))
+$(SPARES)/1_spares_place.odb: $(SPARES)/place.inputs
+	$(call spares_stage,spares_place,$(ECO2_FINAL)/$(TOP).odb,$@)
+
+$(SPARES)/route.inputs: $(SPARES)/1_spares_place.odb FORCE
+	@$(call stamp,$(SPARES)/1_spares_place.odb eco/spares_route.tcl $(SPARES_BASE))
+$(SPARES_WIRES): $(SPARES)/route.inputs
+	$(call spares_stage,spares_route,$(SPARES)/1_spares_place.odb,$(SPARES)/2_spares_scratch.odb)
+
+$(SPARES)/splice.inputs: $(SPARES_WIRES) FORCE
+	@$(call stamp,$(SPARES)/1_spares_place.odb $(SPARES_WIRES) eco/spares_splice.tcl $(SPARES_BASE))
+$(SPARES)/3_spares_splice.odb: $(SPARES)/splice.inputs
+	$(call spares_stage,spares_splice,$(SPARES)/1_spares_place.odb,$@)
+
+$(SPARES)/eco_finish.inputs: $(SPARES)/3_spares_splice.odb FORCE
+	@$(call stamp,$(SPARES)/3_spares_splice.odb eco/eco_finish.tcl $(SPARES_BASE))
+$(SPARES_FINAL)/$(TOP).def: $(SPARES)/eco_finish.inputs
+	@mkdir -p $(SPARES_FINAL)
+	$(call spares_stage,eco_finish,$(SPARES)/3_spares_splice.odb,$(SPARES_FINAL)/$(TOP).odb)
+
+$(SPARES_FINAL)/$(TOP).gds: $(SPARES_FINAL)/$(TOP).def flow/gds_merge.py
+	FLOW_DEF=$< FLOW_GDS=$@ klayout -zz -r flow/gds_merge.py > $(SPARES)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(SPARES)/logs/gds_merge.log; exit 1; }
+	@tail -3 $(SPARES)/logs/gds_merge.log
+
+spares_picture: $(SPARES_FINAL)/$(TOP)_routed.png
+
+$(SPARES_FINAL)/$(TOP)_routed.png: $(SPARES_FINAL)/$(TOP).def flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(SPARES)/logs/routed_picture.log 2>&1
+
+# The netlist with spares proved equal to the patched RTL
+spares_equivalence: $(SPARES)/equivalence.pass
+
+$(SPARES)/equivalence.inputs: $(SPARES_FINAL)/$(TOP).def FORCE
+	@$(call stamp,$(SPARES_FINAL)/$(TOP).v $(ECO2_RTL_FILES) tools/equivalence.sh)
+$(SPARES)/equivalence.pass: $(SPARES)/equivalence.inputs
+	$(EQUIVALENCE) $(SPARES)/equivalence $(SPARES_FINAL)/$(TOP).v $(ECO2)/synth/stages $(TOP) $(ECO2_RTL_FILES)
+	@touch $@
+endif
+
+# ---------------------------------------------------------------------------
 # Patched copies of the iteration-monitor ECO
 # ---------------------------------------------------------------------------
 # rtl/ and tb/ stay as frozen. The ECO level builds and tests copies of
@@ -609,6 +715,7 @@ $(ECO2)/copies.done: $(ECO2)/copies.inputs
 # it gives the count of cells that the ECO must map, and fails.
 CHECKS      := $(FLOW)/checks
 CHECK_ON    ?= placed
+CHECK_SYNTH ?= $(FLOW)/synth/$(TOP).v
 SRAM_MODELS := models/fakeram7_64x256.sv models/fakeram_256x128.sv
 CHECK_TOOL   = openroad -exit -no_init -threads $(FLOW_THREADS)
 
@@ -643,12 +750,12 @@ define own_check
 	@sed -n '/^design\|^outline/,$$p' $(CHECKS)/$(notdir $(basename $(1))).log
 endef
 
-.PHONY: own_checks check_layout check_scan check_reset check_slvt check_passthrough check_banned eco_margin
+.PHONY: own_checks check_layout check_scan check_reset check_slvt check_passthrough check_banned check_spares eco_margin
 
 own_checks: check_layout check_scan check_reset check_slvt check_passthrough check_banned eco_margin
 
 check_layout:
-	$(call own_check,scripts/check_floorplan.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_NETLIST=$(FLOW)/synth/$(TOP).v)
+	$(call own_check,scripts/check_floorplan.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_NETLIST=$(CHECK_SYNTH))
 
 check_scan:
 	@mkdir -p $(CHECKS)/scan
@@ -669,6 +776,11 @@ check_passthrough:
 check_banned:
 	python3 -B scripts/check_banned.py $(CHECK_NETLIST)
 	$(if $(CHECK_GDS),python3 -B scripts/check_banned.py $(CHECK_GDS))
+
+# The spare plan, on the spare database only: grid points served, the
+# group mix, ties and open outputs
+check_spares:
+	$(call own_check,scripts/check_spares.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_GRID=$(SPARES_GRID))
 
 eco_margin:
 	$(call own_check,scripts/eco_margin.tcl,CHECK_DESIGN=$(FLOW)/$(TOP)_placed.def \
