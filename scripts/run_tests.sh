@@ -88,13 +88,17 @@ pids="$pids $!"
 
 # The iteration-monitor ECO: both patches applied exactly to the frozen RTL
 # and bench, the generated design description, the patched copy's bench and
-# coverage, the patched RTL's synthesis and the early run on its netlist
+# coverage, the patched RTL's synthesis and the early run on its netlist.
+# The spare-cell level has the same synthesized netlist, which holds no
+# spare, so its early run sees none; its spare plan is checked on the spare
+# database after the spare stage.
 (
   step eco2_copies  make eco2_copies
   step eco2_design  sh -c 'python3 scripts/level_design.py --level eco2 --out '"$log_dir"'/dtmb_fec_eco2.json && diff -u designs/dtmb_fec_eco2.json '"$log_dir"'/dtmb_fec_eco2.json && signoff run signoff/dtmb_fec_eco2.toml -j 1 --only lock,design --out build/signoff/ci_design_eco2'
   step eco2_bench   signoff run signoff/dtmb_fec_eco2.toml -j "$half" --only bench,coverage --out build/signoff/ci_bench_eco2
   step eco2_synth   make LEVEL=eco2 synth FLOW_THREADS="$half"
   step eco2_early   signoff run signoff/dtmb_fec_eco2.toml -j "$half" --early build/eco2/synth/dtmb_fec.v --out build/signoff/ci_early_eco2
+  step spares_early signoff run signoff/dtmb_fec_spares.toml -j "$half" --early build/eco2/synth/dtmb_fec.v --out build/signoff/ci_early_spares
 ) &
 pids="$pids $!"
 
