@@ -118,27 +118,28 @@ proc leave_overflow {x y boxes} {
 # ---------------------------------------------------------------------------
 # Grid points
 # ---------------------------------------------------------------------------
-# Points of the control pitch inside a control region and of the other
-# pitch outside them, both centred in the core
-proc grid_points {x1 y1 x2 y2 pitch} {
+# One lattice of the control pitch, centred in the core. Its points serve
+# inside the control regions, and every second point in x and in y serves
+# outside them, at twice the pitch.
+proc grid_points {x1 y1 x2 y2 pitch stride} {
   set columns [expr {int(($x2 - $x1) / $pitch)}]
-  set rows    [expr {int(($y2 - $y1) / $pitch)}]
+  set lines   [expr {int(($y2 - $y1) / $pitch)}]
   set x0 [expr {$x1 + (($x2 - $x1) - $columns * $pitch) / 2 + $pitch / 2}]
-  set y0 [expr {$y1 + (($y2 - $y1) - $rows * $pitch) / 2 + $pitch / 2}]
+  set y0 [expr {$y1 + (($y2 - $y1) - $lines * $pitch) / 2 + $pitch / 2}]
   set points {}
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      lappend points [list [expr {$x0 + $column * $pitch}] [expr {$y0 + $row * $pitch}]]
+  for {set line 0} {$line < $lines} {incr line $stride} {
+    for {set column 0} {$column < $columns} {incr column $stride} {
+      lappend points [list [expr {$x0 + $column * $pitch}] [expr {$y0 + $line * $pitch}]]
     }
   }
   return $points
 }
 
 set candidates {}
-foreach point [grid_points $core_x1 $core_y1 $core_x2 $core_y2 $spare_control_pitch] {
+foreach point [grid_points $core_x1 $core_y1 $core_x2 $core_y2 $spare_control_pitch 1] {
   if {[inside_any {*}$point $control_boxes]} { lappend candidates [concat $point control $spare_control_pitch] }
 }
-foreach point [grid_points $core_x1 $core_y1 $core_x2 $core_y2 $spare_other_pitch] {
+foreach point [grid_points $core_x1 $core_y1 $core_x2 $core_y2 $spare_control_pitch 2] {
   if {![inside_any {*}$point $control_boxes]} { lappend candidates [concat $point other $spare_other_pitch] }
 }
 

@@ -46,7 +46,7 @@ set spare_control_share 0.90
 
 # Pitch in um over the control regions, from the delay of one added LVT
 # NAND2x1 stage at SS (specification, spare cells). Other regions take
-# twice the pitch.
+# every second point of the same lattice, at twice the pitch.
 set spare_control_pitch 12.0
 set spare_other_pitch   [expr {2 * $spare_control_pitch}]
 

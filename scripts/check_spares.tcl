@@ -82,14 +82,14 @@ foreach tie [list $spare_tie_lo $spare_tie_hi] {
 # ---------------------------------------------------------------------------
 # Grid points
 # ---------------------------------------------------------------------------
-proc grid_points {x1 y1 x2 y2 pitch} {
+proc grid_points {x1 y1 x2 y2 pitch stride} {
   set columns [expr {int(($x2 - $x1) / $pitch)}]
   set lines   [expr {int(($y2 - $y1) / $pitch)}]
   set x0 [expr {$x1 + (($x2 - $x1) - $columns * $pitch) / 2 + $pitch / 2}]
   set y0 [expr {$y1 + (($y2 - $y1) - $lines * $pitch) / 2 + $pitch / 2}]
   set points {}
-  for {set line 0} {$line < $lines} {incr line} {
-    for {set column 0} {$column < $columns} {incr column} {
+  for {set line 0} {$line < $lines} {incr line $stride} {
+    for {set column 0} {$column < $columns} {incr column $stride} {
       lappend points [list [expr {$x0 + $column * $pitch}] [expr {$y0 + $line * $pitch}]]
     }
   }
@@ -97,10 +97,10 @@ proc grid_points {x1 y1 x2 y2 pitch} {
 }
 
 set wanted {}
-foreach point [grid_points [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $spare_control_pitch] {
+foreach point [grid_points [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $spare_control_pitch 1] {
   if {[inside_any {*}$point $regions]} { lappend wanted [concat $point $spare_control_pitch] }
 }
-foreach point [grid_points [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $spare_other_pitch] {
+foreach point [grid_points [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $spare_control_pitch 2] {
   if {![inside_any {*}$point $regions]} { lappend wanted [concat $point $spare_other_pitch] }
 }
 
