@@ -8,9 +8,10 @@ with its severity, the fix now in the specification and the test or run that
 covers it. Rows R1 to R12 come from that review and rows S1 to S5 from a
 second reading of the specification. Rows D1 to D4 come from the review of
 the 1.25 GHz grade (Table 2), rows E1 to E3 from the review of the compact
-derivative (Table 3), and rows F1 to F6 from the review of the
-iteration-monitor ECO (Table 4). The tables name the covering runs and
-report no results.
+derivative (Table 3), rows F1 to F6 from the review of the
+iteration-monitor ECO (Table 4), and rows G1 to G4 from the review of the
+spare cells (Table 5). The tables name the covering runs and report no
+results.
 
 Severity is high where the block would send wrong data or miss a limit, medium
 where the fault needs a special case or a later flow step, and low where a
@@ -422,3 +423,77 @@ the fix.
      - The patched copy tests 0x50 in place of 0x40.
      - +test=registers of the patched testbench; mutants on the patched
        decode
+
+
+Spare cells
+===========
+
+The spare-cell plan (specification, section 19) was reviewed once, from the
+requirements, the plan, the released specification and release 1.3's
+database, for faults in the placement and routing of the spares, in the
+pitch rule, in the checks and in the count. Table 5 gives the findings,
+with the fix.
+
+.. list-table:: Table 5. Findings for the spare cells
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Routing the tie nets (about 150 nets of some 34 pins) with the
+       detailed router on the routed database moves neighbouring nets and
+       clock trunks even when they are fixed or dont_touch, most of all at
+       the grid points in the rotator band beside the PM pins, which
+       overflowed at the first global routes. With release 1.3's hold at FF
+       exactly +16.0 ps, a 0.1 ps shift at one leaf breaks a "16 ps kept"
+       rule, and no hold buffer may mend it.
+     - high
+     - Tie cells abut their group, so the tie nets stay inside it. The tie
+       nets are routed in a scratch session from the database with every
+       existing net held as special wiring, and their wires are spliced in,
+       so nets_rerouted counts the tie nets alone. Grid points in the
+       gcells that overflowed move outside them. The stage repairs nothing,
+       so the flow's 16 ps margin does not apply: sign-off hold at FF must
+       stay at or above 0 and every path class within 0.5 ps of run
+       eco2_02.
+     - [frozen] nets_rerouted and placement of dtmb_fec_spares; slack by
+       path class beside eco2_02 in the level's run record; timing check at
+       FF
+   * - G2
+     - A pitch rule by which every fix keeps its setup slack cannot give
+       20 um. An RVT NAND2x1 at SS costs 22 ps bare and 49 ps with 20 um of
+       M2 at the updated kit's 0.203 fF/um, so a stage 10 um from a control
+       path that keeps about +40 ps fails. Solved that way, the rule gives
+       about 12 um and 370 groups.
+     - medium
+     - Spares in the control regions are LVT. The pitch is derived against
+       a stated slack class (control endpoints with at least 100 ps), the
+       specification tables those endpoints, and paths with less are fixed
+       by rewiring existing gates. The other regions take twice the pitch.
+     - the specification's derivation and endpoint table (section 19.3);
+       the spare-plan check on the spare database
+   * - G3
+     - A spare-plan check in CI needs the spare database, which needs the
+       frozen layout, the kit-update ECO and release 1.3's ECO routed first,
+       while CI's flow stops at global placement and aims at 20 minutes. An
+       early run of the new level on its synthesized netlist sees no spare.
+     - medium
+     - The spare-plan check runs with the level's own checks after the
+       spare stage and in make signoff, and is seen to fail on a bad input.
+       CI keeps the early run on the new level, and the documents say that
+       it sees no spare.
+     - the level's own checks in its sign-off run record and in the release
+       run
+   * - G4
+     - At a 20 um pitch the grid has 132 points on the 235.872 x 218.16 um
+       core, and with half the pitch over the control strips it gives 144
+       to 153 groups and about 3 % of the cell area, not the plan's 80 to
+       120 groups and 1 to 2 %.
+     - low
+     - The count and area come from the grid script and go into the
+       specification with a map.
+     - the specification's spare table (Table 38); the spare-plan check

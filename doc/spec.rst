@@ -732,8 +732,24 @@ The specification's limit for static IR drop is 3 % per rail at this level. In
 the chip hierarchy the limit is shared between the levels, because their
 drops add. The analysis assumes 3 mW per fakeram7_64x256 and 4 mW per
 fakeram_256x128, 36 mW for the ten macros, with the cells' power from the
-workload run's activity. The drop comes from the sign-off IR analysis (to be
-measured).
+workload run's activity. Table 14a gives the drop from the sign-off IR
+analysis of each level.
+
+.. table:: Table 14a. Static IR drop
+
+   ========================  ===============  ===============  ============
+   Level                     VDD              VSS              Run
+   ========================  ===============  ===============  ============
+   frozen design             1.49 %           1.37 %           final_02
+   kit-update ECO            1.52 %           1.45 %           eco_02
+   grade, 1.25 GHz           1.39 %           1.51 %           grade_02
+   compact derivative        1.22 %           1.34 %           compact_02
+   iteration-monitor ECO     1.52 %           1.45 %           eco2_02
+   ========================  ===============  ===============  ============
+
+Each figure was given again by the release runs (release_04 for all five).
+The drops rest on the macros' assumed power and are estimates for the
+paths through the macros.
 
 
 11. Scan
@@ -1639,3 +1655,231 @@ database.
                                                                                eco2_02
    banned cells in netlist and GDS          0                0 / 0             eco2_02
    =======================================  ===============  ================  ==========
+
+
+19. Spare cells
+===============
+
+19.1 Purpose
+------------
+
+Release 1.3's database (level dtmb_fec_eco2) is the 1.1 GHz block that the
+chip takes to tape-out. A fix after tape-out that needs a new cell needs
+every mask again, unless a cell is already there. Release 1.4 therefore
+places groups of spare cells into release 1.3's routed database, with no
+start cell moved and no existing wire changed, so that a later fix can be
+made in the metal layers alone. The result is the level dtmb_fec_spares,
+the database that goes to tape-out. The function does not change. The
+reference is release 1.3's patched RTL, and release 1.3's synthesized
+netlist, which holds no spare, stands as the level's synthesis.
+
+19.2 Group
+----------
+
+Most fixes fall in the control units: the register file, the ingest
+context, the layer scheduler, the output stage and the BCH log. Table 33
+gives their cells by family from release 1.3's routed netlist
+(scripts/spare_mix.py, run spares_01). Cells that the flow inserted
+(buffers, hold and clock cells) are left out.
+
+.. table:: Table 33. Cells of the control units by family
+
+   ==================  ======  ======
+   Family              Cells   Share
+   ==================  ======  ======
+   OAI (OAI22 16.7 %)  3,462   22.4 %
+   scan flip-flops     2,461   15.9 %
+   NAND                2,028   13.1 %
+   NOR                 2,019   13.0 %
+   INV                 1,691   10.9 %
+   AOI                 1,300    8.4 %
+   OR                  1,055    6.8 %
+   AO, AND, OA         893      5.8 %
+   XOR, XNOR           224      1.4 %
+   other               350      2.3 %
+   all                 15,483   100 %
+   ==================  ======  ======
+
+Table 34 gives the group. OAI22 takes two cells, as the largest single
+function, and NOR2 one. XOR2 and XNOR2 are kept although they are rare,
+because neither is built from one other gate. All 88.6 % of these units'
+cells that are RVT could take an RVT spare, but an LVT spare leaves more
+slack to the fix (section 19.3). The xp5 and xp33 sizes are banned by the
+kit update and do not appear.
+
+.. table:: Table 34. Cells of one spare group
+
+   ============  ========  =====  ===========================================
+   Kind          Cell      Count  Inputs tied to
+   ============  ========  =====  ===========================================
+   inv           INVx2     2      tie_lo
+   nand2         NAND2x1   2      tie_hi
+   nor2          NOR2x1    1      tie_lo
+   aoi22         AOI22x1   1      tie_hi
+   oai22         OAI22x1   2      tie_lo
+   nand3         NAND3x1   1      tie_hi
+   xor2          XOR2x1    1      tie_lo
+   xnor2         XNOR2x1   1      tie_lo
+   buf           BUFx4     1      tie_lo
+   dff           SDFHx1    2      tie_lo (CLK, SE, SI and D)
+   tielo         TIELOx1   1      drives tie_lo
+   tiehi         TIEHIx1   1      drives tie_hi
+   ============  ========  =====  ===========================================
+
+A group is 16 cells and 2.25 um2. Groups in the control regions are LVT,
+and elsewhere each takes the threshold voltage of most cells within half a
+pitch of its grid point (LVT or RVT). No spare is SLVT.
+
+19.3 Pitch
+----------
+
+A fix that adds a spare stage adds the spare's delay and a detour of wire
+out to the group and back. Table 35 gives that cost at SS on the updated
+kit for an LVT NAND2x1 spare driven by an LVT NAND2x1 and loading one
+NAND2x1 input, with the detour on M2 at 46.2 ohm/um and 0.203 fF/um as a
+distributed line, the worse edge, and the 5 % OCV derate
+(scripts/spare_stage_delay.tcl, run spares_01). It includes the driver's
+extra delay and the receiver's slower input.
+
+.. table:: Table 35. Cost of one added spare stage at SS
+
+   ==============  ==========  ==========
+   Detour (um)     LVT (ps)    RVT (ps)
+   ==============  ==========  ==========
+   0               16.6        20.4
+   20              43.5        51.4
+   30              56.9        68.4
+   40              70.4        85.9
+   50              85.0        103.7
+   60              99.9        121.1
+   ==============  ==========  ==========
+
+Table 36 gives the setup slack at SS of the data endpoints of the control
+units in run eco2_02's database, timed on the sign-off command's own
+parasitics (scripts/control_endpoints.tcl, run spares_01). The worst of
+them is the +39.8 ps of the whole block.
+
+.. table:: Table 36. Setup slack of the control units' endpoints at SS
+
+   ================  =====  =====  =====  ======  =======  =====  =====
+   Unit              <40    40-60  60-80  80-100  100-150  >=150  all
+   ================  =====  =====  =====  ======  =======  =====  =====
+   register file     0      0      0      7       63       314    384
+   ingest context    0      0      0      0       7        25     32
+   layer scheduler   0      2      6      28      101      770    907
+   output stage      1      0      0      1       112      874    988
+   BCH log           0      1      6      3       0        139    149
+   all               1      3      12     39      283      2,122  2,460
+   ================  =====  =====  =====  ======  =======  =====  =====
+
+The pitch is set for the slack class of 100 ps, which holds 2,405 of the
+2,460 endpoints (97.8 %). At a pitch p the grid script gives the largest
+distance (x plus y) from a control cell to its group's grid point, and the
+detour of a fix is twice the distance to the nearest spare. A route beside
+the existing wires does not run straight, so the detour is taken at 1.5
+times that. The rule is that this detour costs at most 100 ps, so that an
+endpoint of the class keeps its setup after one spare stage. Table 37 gives
+the grid script's figures at four pitches (run spares_01).
+
+.. table:: Table 37. Reach of the spare grid from the control cells
+
+   ======  ======  ==============  ==============  ===================
+   Pitch   Groups  Largest reach   Detour x 1.5    Stage cost (LVT)
+   ======  ======  ==============  ==============  ===================
+   12 um   90      17.0 um         51 um           about 86 ps
+   14 um   78      19.1 um         57 um           about 95 ps
+   16 um   55      32.5 um         98 um           over 100 ps
+   20 um   29      43.9 um         132 um          over 100 ps
+   ======  ======  ==============  ==============  ===================
+
+The control pitch is 12 um, the largest that keeps a margin against the
+distance to a spare cell, which lies up to 6 um beyond the grid point in x
+and in y. On the spare database, the nearest spare NAND2x1 lies at most
+16.5 um from any control cell, with medians of 4.8 to 7.7 um by unit
+(scripts/check_spares.tcl, run spares_02), so the detour at 1.5 times is
+at most 50 um and costs at most 85 ps. The 55
+endpoints with less than 100 ps, of which the worst control paths keep
+about 40 ps, are fixed by rewiring their existing gates, not by an added
+stage. The other regions take twice the pitch, since fixes there are rarer.
+
+19.4 Grid
+---------
+
+One lattice of 12 um is centred in the core. Its points serve inside the
+control regions, and every second point in x and in y serves outside them.
+Each control region is the box of the middle 90 % of its unit's cells, in x
+and in y, widened by half a pitch. Points are skipped inside a macro or its
+2 um halo and where no row stands (the channel between the CM columns and
+the row pieces dropped beside the macros). A point within 4 um of a gcell
+that was over capacity at the frozen layout's first global route (the
+rotator band beside the PM pins) moves to the nearest place outside that
+area. At 12 um no point falls there; at 20 um two would move.
+
+Table 38 gives the grid (eco/spares_grid.tcl, build/spares/grid.txt, run
+spares_02).
+
+.. table:: Table 38. Spare grid
+
+   ==========================  ====================
+   Figure                      Value
+   ==========================  ====================
+   grid points served          90 (39 control, 51
+                               other, of which 48
+                               RVT)
+   points skipped              48
+   points moved                0
+   spare cells                 1,440, of which 180
+                               flip-flops
+   spare area                  202.1 um2, 1.61 % of
+                               the cell area
+   ==========================  ====================
+
+The map of the groups is runs/pictures/spares_02_cells.png.
+
+19.5 Names, ties and fixes
+--------------------------
+
+Every spare cell is spare_<group>_<kind>_<index>, with the group number of
+three digits (for example spare_017_nand2_1), and the tie nets are
+spare_<group>_tie_lo and spare_<group>_tie_hi. The tie cells abut a cell of
+their group (TIELOx1 the first OAI22x1, TIEHIx1 the NAND3x1), so the tie
+nets stay within the group. Every input of a spare is tied as Table 34
+gives, every output is open, and every spare is dont_touch and fixed. A
+spare flip-flop has its clock, scan enable, scan input and data on tie_lo,
+so the clock tree gains no sink and the scan chains keep their lengths.
+
+A fix cuts the tie wire at the spare's input pin and routes the new
+connections in metal. A fix that uses a spare flip-flop connects its clock
+pin to an ungated clk_core leaf buffer near the group (found from the clock
+pins of the register file's counters or the scheduler's iteration
+register), and stitches its scan input and output into a clk_core chain
+between two flip-flops of the same leaf, so that the chain stays on one
+clock. The chain then grows by one flip-flop, which the tester's load
+length must follow.
+
+19.6 Spare stage
+----------------
+
+The stage is a script on release 1.3's routed database (build/eco2/final),
+with a database saved after each step:
+
+1. The grid script reads the floorplan (macros, halos, rows, the control
+   units' cells) and the frozen layout's first congestion report, and
+   writes the grid points and their groups (eco/spares_grid.tcl).
+2. The fillers are removed and every start cell, tap and macro is locked.
+   Each group takes the free sites nearest its grid point. A cell takes
+   only sites where no existing M2 wire crosses its row, since its pins are
+   reached on M2; the flip-flop, too wide to find such sites in the register
+   file, needs only its own M2 tracks clear. Every cell centre lies within
+   half the pitch of the grid point in x and in y, or the step stops
+   (eco/spares_place.tcl).
+3. In a scratch session every existing net is held as special wiring, shape
+   by shape, and the tie nets are routed alone. The router moves routed
+   neighbours even when they are fixed or dont_touch, and this keeps it from
+   touching them (eco/spares_route.tcl).
+4. The tie wires are spliced into the database of step 2, and the router's
+   rule check runs on the whole layout (eco/spares_splice.tcl).
+5. The rows are filled again, and the GDS is merged.
+
+No repair step runs. The netlist with the spares is proved equal to the
+patched RTL, where the spares, which drive nothing, are not observable.

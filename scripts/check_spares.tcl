@@ -223,6 +223,41 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Reach
+# ---------------------------------------------------------------------------
+# Distance (x plus y) from each control cell to the nearest spare NAND2x1,
+# as median and largest, for the specification's pitch rule
+set nands {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_nand2_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  lappend nands [list [um $x] [um $y]]
+}
+set reach_lines {}
+foreach {unit patterns} $spare_control_units {
+  set distances {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set member 1; break }
+    }
+    if {!$member || ![llength $nands]} continue
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach nand $nands {
+      set distance [expr {abs([um $x] - [lindex $nand 0]) + abs([um $y] - [lindex $nand 1])}]
+      if {$nearest eq {} || $distance < $nearest} { set nearest $distance }
+    }
+    lappend distances $nearest
+  }
+  if {![llength $distances]} continue
+  set distances [lsort -real $distances]
+  lappend reach_lines [format "reach        %-16s nearest spare NAND2x1 median %5.1f um, largest %5.1f um" $unit \
+                         [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+}
+
+# ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
 set cell_area 0.0
@@ -236,6 +271,7 @@ puts "design       [$block getName], [file tail $::env(CHECK_DESIGN)] against [f
 puts [format "grid         %d points served, %d skipped (macro, halo or no row)" $served $skipped]
 puts [format "groups       %d groups, %d cells, %d flip-flops" [dict size $members] $cells $flops]
 puts [format "area         %.1f um2 of spares, %.2f%% of %.1f um2 of cells" $area [expr {$cell_area > 0 ? 100.0 * $area / $cell_area : 0}] $cell_area]
+puts [join $reach_lines \n]
 if {[llength $faults]} {
   puts [join [lrange $faults 0 40] \n]
   puts "check_spares: FAIL, [llength $faults] faults"
