@@ -277,17 +277,35 @@ dict for {clock chains} $scan_chain_clocks {
   }
 }
 
+# A spare flip-flop stays out of the chains, with clock, scan enable, scan
+# input and data on its group's tie_lo net.
+proc tied_spare {inst} {
+  if {![regexp {^spare_(\d+)_dff_\d+$} [$inst getName] -> group]} { return 0 }
+  foreach pin {CLK SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_${group}_tie_lo"} { return 0 }
+  }
+  return 1
+}
+
 set unchained 0
+set spares 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[regexp {^(DFFHQN|DFFHQx4)} $master_name]} { fault "scan: [$inst getName] is a plain $master_name" }
   if {![string match SDFH* $master_name]} continue
+  if {[tied_spare $inst]} {
+    incr spares
+    if {[dict exists $chained [$inst getName]]} { fault "scan: spare [$inst getName] is on a chain" }
+    continue
+  }
   if {![dict exists $chained [$inst getName]]} { incr unchained }
   set enable [[$inst findITerm SE] getNet]
   set driver [expr {$enable eq "NULL" ? "" : [clock_source [$inst findITerm SE]]}]
   if {$driver ne "scan_en"} { fault "scan: [$inst getName]/SE is not driven from scan_en" }
 }
 if {$unchained} { fault "scan: $unchained scan flip-flops are in no chain" }
+if {$spares} { lappend report "spares   $spares spare flip-flops, tied and on no chain" }
 
 # ---------------------------------------------------------------------------
 # Result

@@ -82,7 +82,25 @@ for chain in range(CHAINS):
     print(f'chain {chain}  {length:6d} flip-flops  {"inverting" if inverted else "same polarity":13}  {ends}')
     arguments += [f'+length{chain}={length}', f'+invert{chain}={inverted}']
 
-scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith('SDF')}
+# Spare flip-flops stay out of the chains, with clock, scan enable, scan
+# input and data on their group's tie_lo net.
+SPARE = re.compile(r'^\\?spare_(\d+)_dff_\d+$')
+spares = set()
+for name, (cell, pins) in instances.items():
+    match = SPARE.match(name)
+    if not match or not cell.startswith('SDF'):
+        continue
+    tie = f'spare_{match.group(1)}_tie_lo'
+    if all(pins.get(pin) == tie for pin in ('CLK', 'SE', 'SI', 'D')):
+        spares.add(name)
+    else:
+        faults.append(f'spare flip-flop {name} is not tied to {tie}')
+if spares & chained:
+    faults.append(f'{len(spares & chained)} spare flip-flops are on a chain')
+
+scan_flops = {name for name, (cell, _) in instances.items() if cell.startswith('SDF')} - spares
+if spares:
+    print(f'{len(spares)} spare flip-flops, tied and on no chain')
 if scan_flops - chained:
     faults.append(f'{len(scan_flops - chained)} scan flip-flops are in no chain, '
                   f'for example {sorted(scan_flops - chained)[0]}')
