@@ -968,3 +968,86 @@ of section 5.3 (757.2 ps) and the clk_fab lateness allowed on the hop
 (75.8 ps) hold unchanged. The Liberty views agree with the layout within
 1.75, 1.74 and 1.62 ps at SS, TT and FF (run handoff_04), as release 1.0's
 do.
+
+
+16. Spare cells
+===============
+
+The spare-cell database, dtmb_fec_spares, is release 1.3's database with 90
+groups of spare cells placed in free sites (specification, section 19). It
+is the database that goes to tape-out, signed off in run spares_02, and its
+hand-off views are built in build/spares/handoff (``make LEVEL=spares
+handoff``). It keeps the cell name, the outline, the macros, the pins and
+their shapes, the pin order, the M9 supply pins, the clocks, the resets and
+the function of release 1.3, so sections 1 to 8 and 15 hold for it.
+
+16.1 What changes for the chip
+------------------------------
+
+The new GDS and netlist replace release 1.3's. No start cell moved and no
+existing wire changed: the spares stand in sites that were filler, and only
+their 180 tie nets are new wire. The abstract LEF and the pin order file are
+byte for byte those of release 1.3, and the Liberty views agree with the
+layout within 1.75, 1.74 and 1.62 ps at SS, TT and FF, as release 1.3's do.
+Timing moves by at most 0.3 ps in any path class, hold at FF stays at
++16.0 ps, and power (114.5 mW at the workload) and IR drop (1.52 and 1.45 %)
+are release 1.3's. The spares leak 0.96 uW at TT. The scan chains keep
+their lengths, so the test program does not change.
+
+16.2 Inventory
+--------------
+
+Table 24 gives the spare cells by kind and region. Each group holds the
+cells of specification Table 34. The map is runs/pictures/spares_02_cells.png,
+and build/spares/grid.txt lists each group's grid point, region, threshold
+voltage and cells.
+
+.. table:: Table 24. Spare cells by kind and region
+
+   ===============  ========  ================  ================  =======
+   Kind             Per       Control units     Other regions     All
+                    group     (39 groups, LVT)  (51 groups, 48    
+                                                RVT, 3 LVT)
+   ===============  ========  ================  ================  =======
+   INVx2            2         78                102               180
+   NAND2x1          2         78                102               180
+   NOR2x1           1         39                51                90
+   AOI22x1          1         39                51                90
+   OAI22x1          2         78                102               180
+   NAND3x1          1         39                51                90
+   XOR2x1           1         39                51                90
+   XNOR2x1          1         39                51                90
+   BUFx4            1         39                51                90
+   SDFHx1           2         78                102               180
+   TIELOx1          1         39                51                90
+   TIEHIx1          1         39                51                90
+   all              16        624               816               1,440
+   ===============  ========  ================  ================  =======
+
+16.3 Ties and finding a spare
+-----------------------------
+
+Each group has a TIELOx1 and a TIEHIx1 that abut cells of the group and
+drive the nets spare_<group>_tie_lo and spare_<group>_tie_hi. The inputs
+of NAND2x1, NAND3x1 and AOI22x1 are on tie_hi, all other inputs on tie_lo,
+and every output is open. A spare flip-flop has CLK, SE, SI and D on tie_lo,
+so it is on no clock and no chain. A spare is found by name, for example
+in OpenROAD::
+
+   get_cells spare_017_*
+   get_cells -filter "ref_name =~ NAND2x1*" spare_*
+
+The group nearest a point is the one whose grid point in build/spares/grid.txt
+is closest, and every cell of a group has its centre within half the pitch
+(6 um in the control units, 12 um elsewhere) of that point.
+
+16.4 Metal-only fixes
+---------------------
+
+A fix with spares changes wires and vias only, from M1 to M7. It cuts a
+spare input from its tie net at the pin and routes the new connections;
+base layers, the cells' places and M8 and M9 stay as they are, and a later
+[frozen] table keeps base_layers. A spare flip-flop that a fix uses takes
+its clock from an ungated clk_core leaf buffer near its group and joins a
+clk_core chain between two flip-flops of that leaf, which lengthens the
+chain and the tester's load by one (specification, section 19.5).

@@ -1883,3 +1883,32 @@ with a database saved after each step:
 
 No repair step runs. The netlist with the spares is proved equal to the
 patched RTL, where the spares, which drive nothing, are not observable.
+
+19.7 Results
+------------
+
+Table 39 gives the spare database's figures beside release 1.3's.
+
+.. table:: Table 39. Results of the spare stage
+
+   =======================================  ================  ================  ==========
+   Figure                                   Release 1.3       Spare database    Runs
+   =======================================  ================  ================  ==========
+   cells added / removed / resized / moved  \-                1,440 / 0 / 0 /   spares_02
+                                                              0
+   nets rerouted                            \-                180 (the tie      spares_02
+                                                              nets)
+   setup slack at SS, routed                +39.8 ps          +39.5 ps          eco2_02,
+                                                                                spares_02
+   largest move of a path class, setup SS   \-                0.3 ps            spares_02
+   and hold FF
+   hold slack at FF, routed                 +16.0 ps          +16.0 ps          eco2_02,
+                                                                                spares_02
+   static IR drop, VDD / VSS                1.52 / 1.45 %     1.52 / 1.45 %     eco2_02,
+                                                                                spares_02
+   power at the workload, TT                114.5 mW          114.5 mW          eco2_02,
+                                                                                spares_02
+   leakage of the spares, TT                \-                0.96 uW           spares_02
+   banned cells in netlist and GDS          0 / 0             0 / 0             eco2_02,
+                                                                                spares_02
+   =======================================  ================  ================  ==========

@@ -48,6 +48,8 @@ marks a figure that the run did not reach.
    rel_04 G  5c9c2f9   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
    rel_04 C  5c9c2f9   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
    rel_04 I  5c9c2f9   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
+   spares_1  2f69056   43     94,245   spare stage (flow)  31.8      0.0       17.9 (FF)  0         0    27,400
+   spares_2  2f69056   43     94,245   sign-off (PASS)     39.5      0.0       16.0 (FF)  0         0    27,400
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -83,8 +85,12 @@ and eco2_2 its three whole sign-offs (run eco2_02): the first two passed but
 lost setup in shift mode on the reset paths, and the third is the level's
 sign-off, with the figures recorded. Their overflow is the incremental
 global route's after rerouting (8 gcells before).
+spares_1 is the spare stage on release 1.3's routed database (run spares_01,
+try 9, the flow's slack on extracted wires after the fill), and spares_2 its
+sign-off (run spares_02), with the figures recorded. The stage routes only
+the tie nets, in a scratch session, so its overflow is 0.
 regions_01 (region measures of the released layouts), rebuild_01 to
-rebuild_03 (released levels rebuilt byte for byte after
+rebuild_04 (released levels rebuilt byte for byte after
 shared changes), handoff_02 to handoff_04 (the grade's, the derivative's
 and the iteration-monitor ECO's hand-off views) reached no new layout and
 have records without rows.

@@ -69,3 +69,17 @@ dtmb_fec_eco2,setup_slack_ns,0.039768
 dtmb_fec_eco2,synth_cells,61062
 dtmb_fec_eco2,timed_endpoints,76176
 dtmb_fec_eco2,wire_length_um,888065
+dtmb_fec_spares,bench_cycles_per_codeword,33942
+dtmb_fec_spares,cell_area_um2,12536.2
+dtmb_fec_spares,core_area_um2,51457.8
+dtmb_fec_spares,die_area_um2,53437.9
+dtmb_fec_spares,excepted_endpoints,2502
+dtmb_fec_spares,exceptions,10
+dtmb_fec_spares,hold_slack_ns,0.015953
+dtmb_fec_spares,max_delays_ns,0.909
+dtmb_fec_spares,period_ns,0.909
+dtmb_fec_spares,power_mw,114.523
+dtmb_fec_spares,setup_slack_ns,0.039518
+dtmb_fec_spares,synth_cells,61062
+dtmb_fec_spares,timed_endpoints,76176
+dtmb_fec_spares,wire_length_um,889382
