@@ -1702,9 +1702,9 @@ gives their cells by family from release 1.3's routed netlist
 
 Table 34 gives the group. OAI22 takes two cells, as the largest single
 function, and NOR2 one. XOR2 and XNOR2 are kept although they are rare,
-because neither is built from one other gate. All 88.6 % of these units'
-cells that are RVT could take an RVT spare, but an LVT spare leaves more
-slack to the fix (section 19.3). The xp5 and xp33 sizes are banned by the
+because neither is built from one other gate. Most of these units' cells
+(88.6 %) are RVT, but their spares are LVT, which leaves more slack to a fix
+(section 19.3). The xp5 and xp33 sizes are banned by the
 kit update and do not appear.
 
 .. table:: Table 34. Cells of one spare group
@@ -1792,9 +1792,10 @@ the grid script's figures at four pitches (run spares_01).
    20 um   29      43.9 um         132 um          over 100 ps
    ======  ======  ==============  ==============  ===================
 
-The control pitch is 12 um, the largest that keeps a margin against the
-distance to a spare cell, which lies up to 6 um beyond the grid point in x
-and in y. On the spare database, the nearest spare NAND2x1 lies at most
+Both 12 and 14 um meet the rule on the distance to the grid point. The
+cells of a group, though, spread up to half a pitch from their point, and
+14 um leaves 5 ps for that spread against 14 ps at 12 um, so the control
+pitch is 12 um. On the spare database, the nearest spare NAND2x1 lies at most
 16.5 um from any control cell, with medians of 4.8 to 7.7 um by unit
 (scripts/check_spares.tcl, run spares_02), so the detour at 1.5 times is
 at most 50 um and costs at most 85 ps. The 55

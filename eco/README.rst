@@ -204,3 +204,41 @@ without a load are removed, and so on back towards the sources.
 The script stops with ``eco2_cones: FAIL`` and exits with 1 when a pin of
 the netlist has no known direction, a net has two drivers or none, the
 settings name no changed register, or a pattern matches no register.
+
+6. Spare cells
+==============
+
+The spare stage (level dtmb_fec_spares) places groups of spare cells into
+the iteration-monitor ECO's routed database, for fixes after tape-out in
+the metal layers alone (specification, section 19). It changes no RTL and
+no test. Table 6 lists its files.
+
+.. table:: Table 6. Spare-stage files
+
+   ======================  ================================================================
+   File                    Content
+   ======================  ================================================================
+   spares_settings.tcl     group mix, tie cells and levels, control units, pitch, overflow
+                           margin, search reach and M2 clearance
+   spares_grid.tcl         control regions from the units' cells, grid points, skipped and
+                           moved points, each group's cells and threshold voltage
+   spares_place.tcl        fillers removed, start cells locked, groups placed in free sites
+                           clear of M2 wire, tie nets connected, spares dont_touch
+   spares_route.tcl        scratch session: existing nets held as special wiring, tie nets
+                           routed, their wires written as paths
+   spares_splice.tcl       tie wires encoded into the placed database, rule check
+   ======================  ================================================================
+
+``make spares`` runs spares_grid.tcl, spares_place.tcl, spares_route.tcl,
+spares_splice.tcl, the kit-update ECO's eco_finish.tcl and the GDS merge.
+Each step saves its database or file in build/spares and is redone only
+when the content of its inputs changes. The scratch session's database
+(2_spares_scratch.odb) is kept for inspection and never read again.
+
+The placement step stops when a group finds no free sites, when a cell
+centre lies more than half its pitch from the grid point, or when a
+register clock pin without a clock belongs to anything but a spare
+flip-flop. The route step stops on any violation that the router leaves,
+and the splice step on a tie net without a wire, a wire for a net that is
+not a tie net, and any violation of the router's rule check on the whole
+layout.
