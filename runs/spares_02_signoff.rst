@@ -209,7 +209,20 @@ handoff_arcs compared each with the layout: 24 arcs within 3 ps at each
 corner, largest differences 1.75, 1.74 and 1.62 ps at SS, TT and FF, as in
 run handoff_04.
 
-7. Not checked here
+7. CI
+=====
+
+CI's command (.ci/run) on a clean clone of commit 4fa3af8, with an empty
+build folder and an empty HOME, at 8 threads and alone on the machine,
+passed its 25 steps in 14 minutes 30 seconds (22:45:08 to 22:59:38 UTC).
+The new step, the early run of the spare-cell level on release 1.3's
+synthesized netlist, took 218 s after the iteration-monitor ECO's early run::
+
+   PASS  eco2_early      261 s
+   PASS  spares_early    218 s
+   25 passed, 0 failed
+
+8. Not checked here
 ===================
 
 The release bars (--release) were not applied to this run, and the six
