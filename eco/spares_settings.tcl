@@ -21,7 +21,8 @@ set spare_group {
   dff   SDFHx1   2
 }
 
-# Tie cells, one of each, each abutting the first cell of its own kind
+# Tie cells, one of each: kind, cell, and the kind whose first cell abuts
+# it on its right
 set spare_tie_lo {tielo TIELOx1 oai22}
 set spare_tie_hi {tiehi TIEHIx1 nand3}
 
@@ -51,7 +52,7 @@ set spare_control_pitch 12.0
 set spare_other_pitch   [expr {2 * $spare_control_pitch}]
 
 # Grid points within this distance (um) of a gcell that overflowed at the
-# frozen layout's first global route go to the nearest grid point outside.
+# frozen layout's first global route go to the nearest place outside.
 set spare_overflow_margin 4.0
 
 # ---------------------------------------------------------------------------
