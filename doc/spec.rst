@@ -1704,8 +1704,8 @@ Table 34 gives the group. OAI22 takes two cells, as the largest single
 function, and NOR2 one. XOR2 and XNOR2 are kept although they are rare,
 because neither is built from one other gate. Most of these units' cells
 (88.6 %) are RVT, but their spares are LVT, which leaves more slack to a fix
-(section 19.3). The xp5 and xp33 sizes are banned by the
-kit update and do not appear.
+(section 19.3). No spare is an xp33 cell, XOR2xp5 or XNOR2xp5, which the
+kit update bans.
 
 .. table:: Table 34. Cells of one spare group
 
