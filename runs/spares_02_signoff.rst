@@ -222,6 +222,12 @@ synthesized netlist, took 218 s after the iteration-monitor ECO's early run::
    PASS  spares_early    218 s
    25 passed, 0 failed
 
+A second run, on a clean clone of commit 0561931 (documents and comments
+changed since 4fa3af8), passed the same 25 steps in 18 minutes 9 seconds
+(23:05:19 to 23:23:28 UTC), also alone; its steps each took 10 to 40 %
+longer, with the bench run at 978 s against 809 s, and the cause was not
+found. The spare level's early run took 161 s.
+
 8. Not checked here
 ===================
 
