@@ -8,6 +8,7 @@ TOP          := dtmb_fec
 ECO          ?= build/eco
 ECO_FINAL    := $(ECO)/final
 KIT          := build/kit_update
+KIT_VIEWS    := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
 FLOW_THREADS ?= 4
 export FLOW_THREADS
 
@@ -87,7 +88,9 @@ all: place check_floorplan
 # ---------------------------------------------------------------------------
 # A stamp holds the sums of a stage's inputs and is rewritten only when they
 # change, so a stage is redone for new content, never for a new file date.
-stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+# The temporary file carries the shell's process number, since make's
+# parallel jobs can stamp the same file at once (the kit views).
+stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new.$$$$ && { cmp -s $@.new.$$$$ $@ && rm $@.new.$$$$ || mv $@.new.$$$$ $@; }
 # Runs one layout stage: script, input checkpoint, output checkpoint
 define layout_stage
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
@@ -394,6 +397,7 @@ signoff_spares: spares spares_equivalence
 RELEASE_CHECKS ?= 5
 
 release:
+	$(MAKE) kit_update
 	$(MAKE) -j 4 finish eco eco_equivalence grade compact
 	$(MAKE) eco2 eco2_equivalence
 	$(MAKE) spares spares_equivalence
@@ -415,7 +419,6 @@ include tools/eco.mk
 include tools/eco2.mk
 include tools/spares.mk
 
-KIT_VIEWS := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
 ECO_BASE  := eco/eco_settings.tcl eco/eco_libraries.tcl eco/eco_changes.tcl $(KIT_VIEWS) \
              flow/stage_reports.tcl $(FLOW_BASE) tools/eco.mk tools/eco_hook.tcl tools/eco_estimates.tcl $(SDC_FILES)
 
