@@ -1,0 +1,303 @@
+.. ---------------------------------------------------------------------------
+.. release_05.rst : release run of release 1.4 from a clean checkout
+.. ---------------------------------------------------------------------------
+
+=============================================================
+Run release_05: release 1.4, six levels from a clean checkout
+=============================================================
+
+1. Run
+======
+
+Commit 73aa269 was cloned into a new folder beside the locked set, so that
+the lock check of every level had the set to compare with. Its build folder
+was an empty cache folder, and the release target ran with an empty HOME::
+
+   make release FLOW_THREADS=8
+
+The target built the updated kit's views, rebuilt every level from
+synthesis, built the iteration-monitor ECO on the rebuilt kit-update ECO
+database and the spare database on the rebuilt iteration-monitor ECO
+database, proved each ECO netlist equal to its reference, signed each level
+off with the release bars (``signoff run --release -j 5``, version 1.6d of
+the command), two at a time, ran each level's own checks after its sign-off
+and built the hand-off views of the five handed-over levels beside the
+sign-offs. It started at 23:58:30 UTC. When this record was first written (05:20
+UTC), four levels had passed and the sign-offs of the iteration-monitor ECO
+and the spare database were still running; the record is completed when
+the run ends.
+
+A first try from commit b26d7c2 stopped one second in: the grade's and the
+derivative's flows both stamped the kit views' input file at once through
+one temporary name, and one removed the file that the other was about to
+rename (``mv: cannot stat 'build/kit_update/kit.inputs.new'``). The grade and
+derivative rules had named the kit views before their list was defined, so
+make saw them without prerequisites and both flows' own makes built the
+views. Commit 73aa269 gives each stamp a temporary file of its own, defines
+the list first and builds the kit views before the parallel step. It changes
+no stage's input, so no layout changed (section 2).
+
+.. table:: Table 1. Phases of the release run
+
+   ======================================================  ===============  ==========
+   Phase                                                   Ends (UTC)       Minutes
+   ======================================================  ===============  ==========
+   Kit views of the updated kit                            23:58:36         0.1
+   Synthesis to GDS of the frozen flow, the grade and the  00:09:44         11.1
+   derivative, the kit-update ECO and its equivalence
+   proof (make -j 4)
+   Iteration-monitor ECO (synthesis of the patched RTL to  00:14:47         5.1
+   GDS) and its equivalence proof
+   Spare stage (grid, placement, tie routes, splice,       00:20:57         6.2
+   finishing) and its equivalence proof
+   Hand-off views of the five handed-over levels, beside   00:49:07         28.2
+   the sign-offs
+   Sign-off of the frozen design (00:21:08 to 02:20:19,    02:32:18         131.2
+   119.2 minutes), then its own checks
+   Sign-off of the grade (00:21:14 to 02:24:46, 123.5      02:32:56         131.7
+   minutes), then its own checks
+   Sign-off of the derivative (02:32:18 to 04:12:07, 99.8  04:23:50         111.5
+   minutes), then its own checks
+   Sign-off of the kit-update ECO (02:32:56 to 04:20:37,   04:29:38         116.7
+   107.7 minutes), then its own checks
+   Sign-offs of the iteration-monitor ECO (from 04:23:50)  running          \-
+   and the spare database (from 04:29:38)
+   ======================================================  ===============  ==========
+
+Two sign-offs at five checks each kept a load of about 10 on the 15 cores,
+and 16 to 18 while CI ran beside them (02:06 to 02:27, section 6). Memory
+in use, read about every half hour, stayed between 23 and 35 GB of 47 GB
+while two sign-offs ran. Each sign-off took 100 to 124 minutes, against 79
+to 85 in run release_04 with the same pairing; the machine ran slower in
+this session (CI's bench step took 1,096 s beside the sign-offs, and 809
+and 978 s alone in run spares_02), and the cause was not found.
+
+2. Byte-for-byte rebuild
+========================
+
+Table 2 gives the first 16 digits of the SHA-256 sums of the rebuilt
+layouts. The five released levels equal those of run release_04, and the
+spare database's DEF, netlist and GDS equal those that run spares_02 signed
+off (and that run rebuild_04 rebuilt), GDS write dates included.
+
+.. table:: Table 2. Sums of the rebuilt layouts
+
+   ======================  ================  =================================
+   File                    release_05        Equal to
+   ======================  ================  =================================
+   frozen dtmb_fec.def     f7688bf6a04cf2f9  release_04
+   frozen dtmb_fec.v       a29d0ac1b88b1448  release_04
+   frozen dtmb_fec.gds     fb55e278c79c481b  release_04
+   ECO dtmb_fec.def        41a1b2f30186730d  release_04
+   ECO dtmb_fec.v          f91aa4cc4182e086  release_04
+   ECO dtmb_fec.gds        5433c608d7202e51  release_04
+   grade dtmb_fec.def      5525c2211659950a  release_04
+   grade dtmb_fec.v        1f81a092597a4007  release_04
+   grade dtmb_fec.gds      59c5de4403ba7d81  release_04
+   compact dtmb_fec.def    3d6dad6aaec25cc0  release_04
+   compact dtmb_fec.v      9b575ee95da05c20  release_04
+   compact dtmb_fec.gds    83aaf41b00e14c0b  release_04
+   eco2 dtmb_fec.def       64984b08f50a42c8  release_04
+   eco2 dtmb_fec.v         27563011a65ff810  release_04
+   eco2 dtmb_fec.gds       ea84069d8a290340  release_04
+   spares dtmb_fec.def     df7b41243c5da4dd  spares_02, rebuild_04
+   spares dtmb_fec.v       4b8deeb7d1d12c50  spares_02, rebuild_04
+   spares dtmb_fec.gds     53d6e697efb53be6  spares_02, rebuild_04
+   ======================  ================  =================================
+
+.. image:: pictures/release_05_spares_routed.png
+   :width: 600
+
+The picture is the spare database's routed layout as the release run drew
+it (build/spares/final, scaled to 800 pixels); runs/pictures/spares_02_cells.png
+marks the spare groups on the same layout.
+
+3. Verdicts
+===========
+
+Four levels had passed with the release bars, the lock check inside the
+run at each, when this record was first written::
+
+   SIGNOFF PASS dtmb_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtmb_fec_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtmb_fec_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtmb_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The lock check passed at each: 0 of 34 locked files missing or changed and
+0 pending rows off the locked list, and (at every level but the kit-update
+ECO, which has no limits file of its own name) 0 locked limits files of the
+level's name left out. The record check passed 16 of 16 items at each.
+Table 3 gives their sign-off figures, which equal run release_04's.
+
+.. table:: Table 3. Sign-off figures of the release run
+
+   ===============================  ==============  ==============  ==============  ==============  ==============  ==============
+   Figure                           Frozen          ECO             Grade           Compact         Iteration ECO   Spares
+   ===============================  ==============  ==============  ==============  ==============  ==============  ==============
+   clk_core period (ps)             909             909             800             909             running         running
+   Die area (um2)                   53,438          53,438          53,438          42,962          running         running
+   Setup / hold, func SS (ps)       +103.0 / +34.4  +39.7 / +47.6   +44.9 / +47.0   +94.5 / +45.1   running         running
+   Setup / hold, func TT (ps)       +237.2 / +20.8  +182.2 / +30.1  +138.5 / +28.5  +217.6 / +29.7  running         running
+   Setup / hold, func FF (ps)       +297.5 / +4.1   +255.4 / +18.6  +184.2 / +17.3  +276.9 / +18.6  running         running
+   Setup / hold, shift SS (ps)      +186.2 / +34.4  +116.8 / +47.6  +165.7 / +47.0  +214.7 / +45.1  running         running
+   Setup / hold, shift FF (ps)      +547.9 / +4.1   +512.3 / +18.6  +447.8 / +17.3  +496.9 / +18.6  running         running
+   DRC markers beyond stock rules   0               0               0               0               running         running
+   Router violations                0               0               0               0               running         running
+   IR drop VDD / VSS                1.49 / 1.37 %   1.52 / 1.45 %   1.39 / 1.51 %   1.22 / 1.34 %   running         running
+   Power at the workload, TT        112.8 mW        114.6 mW        129.3 mW        114.2 mW        running         running
+   Standard cells, routed           76,147          85,283          79,082          78,390          running         running
+   Cell area (um2)                  11,308.6        12,308.8        11,571.4        11,538.6        running         running
+   Registers                        17,894          17,894          17,894          17,894          running         running
+   Cycles per codeword              33,942          33,942          33,941          33,942          running         running
+   Lines, branches covered          100 %, 100 %    100 %, 100 %    100 %, 100 %    100 %, 100 %    running         running
+   Mutants caught (all, control)    27/30, 18/20    27/30, 18/20    27/30, 18/20    27/30, 18/20    running         running
+   ===============================  ==============  ==============  ==============  ==============  ==============  ==============
+
+4. The spare database
+=====================
+
+The spare stage of this run wrote the grid and group list of run spares_02
+(build/spares/grid.txt, byte for byte that of the spares_02 build): 90
+groups, 39 in the control units at a 12 um pitch in LVT and 51 elsewhere at
+24 um (48 RVT, 3 LVT), with 1,440 cells, 180 of them flip-flops, and 202.1
+um2 of cell area, 1.61 % of the database's cell area; 48 grid points fell in
+skipped areas and none was moved out of the overflow area (spares_grid:
+"90 groups, 48 points skipped, 0 moved out of the overflow area").
+
+scripts/path_classes.tcl ran on the release run's own spare DEF and hand-off
+SPEF at SS and FF, with release 1.0's functional constraints and the
+updated kit's layer RC, while the second pair of sign-offs began::
+
+   CHECK_CORNER=SS CHECK_KIT=build/kit_update CHECK_SDC=constraints/dtmb_fec_func.sdc \
+     CHECK_DESIGN=build/spares/final/dtmb_fec.def CHECK_SPEF=build/spares/handoff/dtmb_fec_SS.spef \
+     openroad -exit -no_init -threads 2 scripts/path_classes.tcl
+
+.. table:: Table 4. Slack by path class against run eco2_02 (ps)
+
+   ======================  =======  ==========  ======  =======  ==========  ======
+   Class                   Setup SS                     Hold FF
+   ----------------------  ---------------------------  ---------------------------
+   \                       eco2_02  release_05  change  eco2_02  release_05  change
+   ======================  =======  ==========  ======  =======  ==========  ======
+   layer scheduler         +55.5    +55.4       -0.1    +24.3    +24.3       0.0
+   BCH log                 +50.6    +50.5       -0.1    +27.3    +27.2       -0.1
+   output stage            +39.8    +39.5       -0.3    +29.0    +29.2       +0.2
+   from ts_tready          +39.8    +39.5       -0.3    +29.0    +29.2       +0.2
+   to stream outputs       +219.9   +220.2      +0.3    +63.4    +63.2       -0.2
+   from LLR inputs         +119.0   +118.9      -0.1    +23.9    +24.2       +0.3
+   to llr_ready            +183.8   +183.9      +0.1    +147.1   +147.0      -0.1
+   rotator and lane array  +81.5    +81.5       0.0     +22.5    +22.5       0.0
+   from macro outputs      +136.8   +136.8      0.0     +167.3   +167.3      0.0
+   to macro inputs         +159.3   +159.3      0.0     +22.6    +22.6       0.0
+   register file           +84.2    +84.2       0.0     +36.0    +36.0       0.0
+   from done_iterations    +153.3   +153.2      -0.1    +39.3    +39.3       0.0
+   all clk_core            +39.8    +39.5       -0.3    +16.0    +16.0       0.0
+   ======================  =======  ==========  ======  =======  ==========  ======
+
+The release_05 columns equal run spares_02's, and every class stays within
+0.3 ps of run eco2_02, inside the 0.5 ps of the specification (section
+19.7). The worst setup path at SS is ts_tready to u_output.skid_valid
+(+39.5 ps), and the worst hold path at FF is u_reg_file.failed_count[0][1]
+to the scan input of u_reg_file.iteration_last[1][1] (+16.0 ps), both as
+in release 1.3.
+
+5. Own checks
+=============
+
+Every own check passed on the four levels signed off so far. Table 5 gives each check's summary
+line from the release run's log; the chain lengths are those of release 1.3
+(check_floorplan's listing).
+
+.. table:: Table 5. Own checks of the release run
+
+   ==================  ===============================================================
+   Level               Own checks
+   ==================  ===============================================================
+   frozen design       check_floorplan PASS (48.0 % at the start, aspect 1.081);
+                       scan_chains PASS, 17,888 flip-flops in 8 chains; check_scan
+                       PASS, 8 chains, 256 bits through each; check_reset PASS on RTL
+                       and netlist; check_slvt PASS, 0.0 % of 76,147 cells;
+                       check_passthrough PASS (in +384.3 / out +328.4 ps setup at
+                       SS, in +9.8 / out +57.0 ps hold at FF); eco_margin PASS,
+                       setup loss 26.9 ps within 50 ps; check_banned not run
+                       (the frozen design holds banned cells by intent)
+   kit-update ECO      check_floorplan PASS (48.0 %, 1.081); scan_chains PASS,
+                       17,888 in 8 chains; check_scan PASS; check_reset PASS on RTL
+                       and netlist; check_slvt PASS, 0.0 % of 85,283 cells;
+                       check_passthrough PASS (+359.4 / +322.8 ps, +18.6 / +57.2
+                       ps); check_banned PASS, 0 in the netlist, 0 in the GDS (232
+                       structures)
+   grade               check_floorplan PASS (48.2 %, 1.081); scan_chains PASS; check_scan
+                       PASS; check_reset PASS; check_slvt PASS, 3.5 % of 79,082
+                       cells; check_passthrough PASS (+359.6 / +260.7 ps, +21.9 /
+                       +57.8 ps); check_banned PASS, 0 and 0 (303 structures)
+   compact derivative  check_floorplan PASS (60.2 %, aspect 1.156); scan_chains PASS;
+                       check_scan PASS; check_reset PASS; check_slvt PASS, 3.8 % of
+                       78,390 cells; check_passthrough PASS (+359.7 / +340.3 ps,
+                       +22.9 / +54.2 ps); check_banned PASS, 0 and 0 (297
+                       structures)
+   iteration-monitor   running
+   ECO
+   spare database      running
+   ==================  ===============================================================
+
+The kit-update ECO's netlist was proved equal to the frozen one (EQUIVALENT,
+mode strict), and the iteration-monitor ECO's netlist and the spare
+database's netlist each to the patched RTL (EQUIVALENT, exit 0), before the
+sign-offs began.
+
+6. Hand-off and CI
+==================
+
+The hand-off views were built beside the first pair of sign-offs (00:20:58
+to 00:49:07) into build/eco/handoff, build/1g25/handoff,
+build/compact/handoff, build/eco2/handoff and build/spares/handoff, each
+with one timing-model session a corner. Table 6 lists the spare database's.
+
+.. table:: Table 6. Hand-off views of the spare database (bytes)
+
+   =====================  ============
+   File                   Bytes
+   =====================  ============
+   dtmb_fec.gds           167,544,704
+   dtmb_fec.v             18,109,629
+   dtmb_fec.lef           323,980
+   dtmb_fec_func.sdc      5,872,136
+   dtmb_fec_shift.sdc     5,873,526
+   dtmb_fec_model.sdc     5,732,179
+   dtmb_fec_SS.spef       163,653,350
+   dtmb_fec_TT.spef       163,653,350
+   dtmb_fec_FF.spef       163,653,350
+   dtmb_fec_SS.lib        3,980,682
+   dtmb_fec_TT.lib        4,024,064
+   dtmb_fec_FF.lib        4,022,246
+   pin_order.cfg          1,283
+   =====================  ============
+
+The spare database's and the iteration-monitor ECO's views are byte for
+byte those that runs spares_02 and release_04 built, but for the date line
+of each SPEF file, so the comparison of their Liberty arcs with the layout
+in run spares_02 (within 1.75, 1.74 and 1.62 ps at SS, TT and FF) holds for
+them; handoff_arcs was not run again in this run. The spare database's
+abstract LEF and pin order are byte for byte release 1.3's.
+
+CI (.ci/run) on a clean clone of 73aa269 with an empty build folder and an
+empty HOME, at the default 8 threads, ran beside this run's first pair of
+sign-offs, from 02:06:24 to 02:27:21 UTC: 25 passed, 0 failed in 20 minutes
+57 seconds. That is over the 20 minutes that CI is held to; the machine's
+load was 16 to 18 on 15 cores while it ran, and the bench step took 1,096 s
+against 809 s in CI run alone on commit 4fa3af8 (run spares_02), which
+passed in 14 minutes 30 seconds. The margin of CI to its 20 minutes is
+small on a loaded machine.
+
+7. Not checked
+==============
+
+handoff_arcs was not run again (section 6). The grade's SS Liberty view
+still misses handoff_arcs' 3 ps tolerance by 0.01 ps (runs handoff_02 and
+release_02). Timing, power and IR drop through the SRAM macros rest on
+their typical-only views and are estimates at every level. The DRC deck ran
+on the sign-off command's sample of windows, and ASAP7 has no antenna
+rules. Hold at FF of the iteration-monitor ECO and the spare database is
++16.0 ps, the flow's whole hold margin with nothing to spare. No metal-only
+fix was made with the spares, so no fix's timing was measured.
