@@ -975,7 +975,8 @@ do.
 
 The spare-cell database, dtmb_fec_spares, is release 1.3's database with 90
 groups of spare cells placed in free sites (specification, section 19). It
-is the database that goes to tape-out, signed off in run spares_02, and its
+is the database that goes to tape-out, release 1.4's level, signed off in
+run spares_02 and again in release 1.4's release run release_05, and its
 hand-off views are built in build/spares/handoff (``make LEVEL=spares
 handoff``). It keeps the cell name, the outline, the macros, the pins and
 their shapes, the pin order, the M9 supply pins, the clocks, the resets and

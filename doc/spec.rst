@@ -745,9 +745,10 @@ analysis of each level.
    grade, 1.25 GHz           1.39 %           1.51 %           grade_02
    compact derivative        1.22 %           1.34 %           compact_02
    iteration-monitor ECO     1.52 %           1.45 %           eco2_02
+   spare-cell database       1.52 %           1.45 %           spares_02
    ========================  ===============  ===============  ============
 
-Each figure was given again by the release runs (release_04 for all five).
+Each figure was given again by the release runs (release_05 for all six).
 The drops rest on the macros' assumed power and are estimates for the
 paths through the macros.
 

@@ -22,10 +22,8 @@ database, proved each ECO netlist equal to its reference, signed each level
 off with the release bars (``signoff run --release -j 5``, version 1.6d of
 the command), two at a time, ran each level's own checks after its sign-off
 and built the hand-off views of the five handed-over levels beside the
-sign-offs. It started at 23:58:30 UTC. When this record was first written (05:20
-UTC), four levels had passed and the sign-offs of the iteration-monitor ECO
-and the spare database were still running; the record is completed when
-the run ends.
+sign-offs. It started at 23:58:30 UTC and ended at 06:41:42 UTC with exit
+0, 403.2 minutes in all.
 
 A first try from commit b26d7c2 stopped one second in: the grade's and the
 derivative's flows both stamped the kit views' input file at once through
@@ -60,17 +58,20 @@ no stage's input, so no layout changed (section 2).
    minutes), then its own checks
    Sign-off of the kit-update ECO (02:32:56 to 04:20:37,   04:29:38         116.7
    107.7 minutes), then its own checks
-   Sign-offs of the iteration-monitor ECO (from 04:23:50)  running          \-
-   and the spare database (from 04:29:38)
+   Sign-off of the iteration-monitor ECO (04:23:50 to      06:41:42         137.9
+   06:27:28, 123.6 minutes) and of the spare database
+   (04:29:38 to 06:34:14, 124.6 minutes), each with its
+   own checks after it
    ======================================================  ===============  ==========
 
 Two sign-offs at five checks each kept a load of about 10 on the 15 cores,
 and 16 to 18 while CI ran beside them (02:06 to 02:27, section 6). Memory
 in use, read about every half hour, stayed between 23 and 35 GB of 47 GB
-while two sign-offs ran. Each sign-off took 100 to 124 minutes, against 79
+while two sign-offs ran. Each sign-off took 100 to 130 minutes, against 79
 to 85 in run release_04 with the same pairing; the machine ran slower in
 this session (CI's bench step took 1,096 s beside the sign-offs, and 809
-and 978 s alone in run spares_02), and the cause was not found.
+and 978 s alone in run spares_02), and the cause was not found. The run
+ended 6.8 hours into the session, not well inside it.
 
 2. Byte-for-byte rebuild
 ========================
@@ -115,43 +116,87 @@ marks the spare groups on the same layout.
 3. Verdicts
 ===========
 
-Four levels had passed with the release bars, the lock check inside the
-run at each, when this record was first written::
+All six levels are signed off with the release bars, and the lock check ran
+inside the release run at every level::
 
    SIGNOFF PASS dtmb_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtmb_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dtmb_fec_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS dtmb_fec_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF PASS dtmb_fec_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS dtmb_fec_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS dtmb_fec_spares: 31 passed; not applicable: antenna, rebuilt, levels
 
-The lock check passed at each: 0 of 34 locked files missing or changed and
-0 pending rows off the locked list, and (at every level but the kit-update
-ECO, which has no limits file of its own name) 0 locked limits files of the
-level's name left out. The record check passed 16 of 16 items at each.
-Table 3 gives their sign-off figures, which equal run release_04's.
+The lock check passed at every level: 0 of 34 locked files missing or
+changed and 0 pending rows off the locked list, and at every level but the
+kit-update ECO, which has no limits file of its own name, 0 locked limits
+files of the level's name left out. The record check passed 16 of 16 items
+at each level. Table 3 gives the sign-off figures of the six levels from
+this run.
 
 .. table:: Table 3. Sign-off figures of the release run
 
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
    Figure                           Frozen          ECO             Grade           Compact         Iteration ECO   Spares
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
-   clk_core period (ps)             909             909             800             909             running         running
-   Die area (um2)                   53,438          53,438          53,438          42,962          running         running
-   Setup / hold, func SS (ps)       +103.0 / +34.4  +39.7 / +47.6   +44.9 / +47.0   +94.5 / +45.1   running         running
-   Setup / hold, func TT (ps)       +237.2 / +20.8  +182.2 / +30.1  +138.5 / +28.5  +217.6 / +29.7  running         running
-   Setup / hold, func FF (ps)       +297.5 / +4.1   +255.4 / +18.6  +184.2 / +17.3  +276.9 / +18.6  running         running
-   Setup / hold, shift SS (ps)      +186.2 / +34.4  +116.8 / +47.6  +165.7 / +47.0  +214.7 / +45.1  running         running
-   Setup / hold, shift FF (ps)      +547.9 / +4.1   +512.3 / +18.6  +447.8 / +17.3  +496.9 / +18.6  running         running
-   DRC markers beyond stock rules   0               0               0               0               running         running
-   Router violations                0               0               0               0               running         running
-   IR drop VDD / VSS                1.49 / 1.37 %   1.52 / 1.45 %   1.39 / 1.51 %   1.22 / 1.34 %   running         running
-   Power at the workload, TT        112.8 mW        114.6 mW        129.3 mW        114.2 mW        running         running
-   Standard cells, routed           76,147          85,283          79,082          78,390          running         running
-   Cell area (um2)                  11,308.6        12,308.8        11,571.4        11,538.6        running         running
-   Registers                        17,894          17,894          17,894          17,894          running         running
-   Cycles per codeword              33,942          33,942          33,941          33,942          running         running
-   Lines, branches covered          100 %, 100 %    100 %, 100 %    100 %, 100 %    100 %, 100 %    running         running
-   Mutants caught (all, control)    27/30, 18/20    27/30, 18/20    27/30, 18/20    27/30, 18/20    running         running
+   clk_core period (ps)             909             909             800             909             909             909
+   Die area (um2)                   53,438          53,438          53,438          42,962          53,438          53,438
+   Setup / hold, func SS (ps)       +103.0 / +34.4  +39.7 / +47.6   +44.9 / +47.0   +94.5 / +45.1   +39.8 / +48.5   +39.5 / +48.5
+   Setup / hold, func TT (ps)       +237.2 / +20.8  +182.2 / +30.1  +138.5 / +28.5  +217.6 / +29.7  +180.7 / +30.8  +181.0 / +30.8
+   Setup / hold, func FF (ps)       +297.5 / +4.1   +255.4 / +18.6  +184.2 / +17.3  +276.9 / +18.6  +255.1 / +16.0  +255.3 / +16.0
+   Setup / hold, shift SS (ps)      +186.2 / +34.4  +116.8 / +47.6  +165.7 / +47.0  +214.7 / +45.1  +113.1 / +48.5  +113.1 / +48.5
+   Setup / hold, shift FF (ps)      +547.9 / +4.1   +512.3 / +18.6  +447.8 / +17.3  +496.9 / +18.6  +508.6 / +16.0  +508.5 / +16.0
+   DRC markers beyond stock rules   0               0               0               0               0               0
+   Router violations                0               0               0               0               0               0
+   IR drop VDD / VSS                1.49 / 1.37 %   1.52 / 1.45 %   1.39 / 1.51 %   1.22 / 1.34 %   1.52 / 1.45 %   1.52 / 1.45 %
+   Power at the workload, TT        112.8 mW        114.6 mW        129.3 mW        114.2 mW        114.5 mW        114.5 mW
+   Standard cells, routed           76,147          85,283          79,082          78,390          85,514          86,954
+   Cell area (um2)                  11,308.6        12,308.8        11,571.4        11,538.6        12,334.2        12,536.2
+   Registers                        17,894          17,894          17,894          17,894          17,930          17,930
+   Cycles per codeword              33,942          33,942          33,941          33,942          33,942          33,942
+   Lines, branches covered          100 %, 100 %    100 %, 100 %    100 %, 100 %    100 %, 100 %    100 %, 100 %    100 %, 100 %
+   Mutants caught (all, control)    27/30, 18/20    27/30, 18/20    27/30, 18/20    27/30, 18/20    27/30, 18/20    27/30, 18/20
+   Planted faults caught            -               -               -               -               2 of 2          2 of 2
    ===============================  ==============  ==============  ==============  ==============  ==============  ==============
+
+The spare database's largest drops are 10.7 mV (1.52 %) on VDD, at
+clkbuf_5_2_0_clk_core, and 10.1 mV (1.45 %) on VSS, at a register of the
+posterior memory's write data, against a limit of 3 % of 0.7 V. Its fault
+check, with the two planted faults of the iteration-monitor ECO, passed 2
+of 2.
+
+Table 3a gives the time of each check of the spare database's sign-off from
+its report.json in this run (five checks at a time, beside the
+iteration-monitor ECO's sign-off). The timing-derived checks (clocks, sdc,
+constrained, exceptions) end with the slowest of the timing sessions, so
+their times overlap. antenna, rebuilt and levels did not apply, and
+antenna spent the time shown deciding so.
+
+.. table:: Table 3a. Checks of the spare database's sign-off and their times
+
+   ===========  ======  ===========  ======  ===========  ======
+   Check        s       Check        s       Check        s
+   ===========  ======  ===========  ======  ===========  ======
+   lock         0.8     placement    816.9   clocks       4811.7
+   design       256.2   macros       2189.6  electrical   1224.0
+   bench        499.9   grid         983.6   sdc          4814.0
+   coverage     893.9   routing      4759.5  constrained  4811.5
+   mutants      7063.0  antenna      195.4   exceptions   4809.5
+   gatesim      5912.7  power        4134.5  rebuilt      0.0
+   size         119.3   ir           5505.0  levels       0.0
+   equiv        798.7   drc          6918.1  goals        0.0
+   rtl          3472.8  lvs          1184.5  faults       407.0
+   structure    181.4   corners      1230.4  record       0.0
+   crossings    623.9   parasitics   1223.8
+   frozen       865.3   slack        1229.2
+   ===========  ======  ===========  ======  ===========  ======
+
+Its frozen check, against release 1.3's DEF, passed 8 of 8 items (ports,
+pins, pin order, outline, netlist, placement and clock tree with 0 changes
+outside the except list, and 0 except names matching no change) with the
+stage's size: 1,440 cells added, 0 removed, 0 resized, 0 moved and 180 nets rerouted. The 180 rerouted nets are the tie nets of the 90
+groups. The iteration-monitor ECO's frozen check, against release 1.0's ECO
+database, passed 7 of 7 items with 593 cells added, 362 removed, 0 resized,
+0 moved and 1,444 nets rerouted, as in run release_04.
 
 4. The spare database
 =====================
@@ -204,7 +249,7 @@ in release 1.3.
 5. Own checks
 =============
 
-Every own check passed on the four levels signed off so far. Table 5 gives each check's summary
+Every own check passed on every level. Table 5 gives each check's summary
 line from the release run's log; the chain lengths are those of release 1.3
 (check_floorplan's listing).
 
@@ -236,15 +281,26 @@ line from the release run's log; the chain lengths are those of release 1.3
                        78,390 cells; check_passthrough PASS (+359.7 / +340.3 ps,
                        +22.9 / +54.2 ps); check_banned PASS, 0 and 0 (297
                        structures)
-   iteration-monitor   running
-   ECO
-   spare database      running
+   iteration-monitor   check_floorplan PASS (48.2 %, 1.081; chain 5 of 2,913
+   ECO                 flip-flops); scan_chains PASS, 17,924 in 8 chains; check_scan
+                       PASS; check_reset PASS on the patched RTL and netlist;
+                       check_slvt PASS, 0.0 % of 85,514 cells; check_passthrough PASS
+                       (+359.4 / +322.8 ps, +18.6 / +57.2 ps); check_banned PASS, 0
+                       and 0 (233 structures)
+   spare database      check_floorplan PASS (48.2 %, 1.081; 180 spare flip-flops,
+                       tied and on no chain); scan_chains PASS, 17,924 in 8 chains;
+                       check_scan PASS; check_reset PASS on the patched RTL and
+                       netlist; check_slvt PASS, 0.0 % of 86,954 cells;
+                       check_passthrough PASS (+359.3 / +322.9 ps, +18.6 / +57.1 ps); check_banned PASS, 0 and 0
+                       (235 structures); check_spares PASS (90 points served, 48
+                       skipped; 90 groups, 1,440 cells, 180 flip-flops; 202.1 um2,
+                       1.61 %; nearest spare NAND2x1 to a control cell at most 16.5
+                       um)
    ==================  ===============================================================
 
 The kit-update ECO's netlist was proved equal to the frozen one (EQUIVALENT,
 mode strict), and the iteration-monitor ECO's netlist and the spare
-database's netlist each to the patched RTL (EQUIVALENT, exit 0), before the
-sign-offs began.
+database's netlist each to the patched RTL (EQUIVALENT, exit 0).
 
 6. Hand-off and CI
 ==================

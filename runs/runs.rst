@@ -50,6 +50,12 @@ marks a figure that the run did not reach.
    rel_04 I  5c9c2f9   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
    spares_1  2f69056   43     94,245   spare stage (flow)  31.8      0.0       17.9 (FF)  0         0    27,400
    spares_2  2f69056   43     94,245   sign-off (PASS)     39.5      0.0       16.0 (FF)  0         0    27,400
+   rel_05 F  73aa269   43     83,438   release (PASS)      103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   rel_05 E  73aa269   43     92,574   release (PASS)      39.7      0.0       18.6 (FF)  0         0    27,172
+   rel_05 G  73aa269   43     86,373   release (PASS)      44.9      0.0       17.3 (FF)  81 cells  0    26,435
+   rel_05 C  73aa269   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
+   rel_05 I  73aa269   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
+   rel_05 S  73aa269   43     94,245   release (PASS)      39.5      0.0       16.0 (FF)  0         0    27,400
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -89,6 +95,9 @@ spares_1 is the spare stage on release 1.3's routed database (run spares_01,
 try 9, the flow's slack on extracted wires after the fill), and spares_2 its
 sign-off (run spares_02), with the figures recorded. The stage routes only
 the tie nets, in a scratch session, so its overflow is 0.
+rel_05 F, E, G, C, I and S are the six levels of the release run release_05
+of release 1.4, from a clean checkout beside the locked set (S the spare
+cells).
 regions_01 (region measures of the released layouts), rebuild_01 to
 rebuild_04 (released levels rebuilt byte for byte after
 shared changes), handoff_02 to handoff_04 (the grade's, the derivative's
