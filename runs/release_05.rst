@@ -343,11 +343,18 @@ sign-offs, from 02:06:24 to 02:27:21 UTC: 25 passed, 0 failed in 20 minutes
 57 seconds. That is over the 20 minutes that CI is held to; the machine's
 load was 16 to 18 on 15 cores while it ran, and the bench step took 1,096 s
 against 809 s in CI run alone on commit 4fa3af8 (run spares_02), which
-passed in 14 minutes 30 seconds. The margin of CI to its 20 minutes is
-small on a loaded machine.
+passed in 14 minutes 30 seconds. After the release run, CI on a clean
+clone of ea114bd (this record's first complete version), alone on the
+machine, passed the same 25 steps in 21 minutes 37 seconds (06:42:19 to
+07:03:56 UTC; bench 1,065 s, compact_early 744 s, grade_early 778 s), also
+over the 20 minutes. CI within 20 minutes is therefore an open miss on
+this machine as it ran that day; it was met alone in run spares_02 (14
+minutes 30 seconds), and no step was shortened.
 
 7. Not checked
 ==============
+
+CI took over its 20 minutes in both runs of this session (section 6).
 
 handoff_arcs was not run again (section 6). The grade's SS Liberty view
 still misses handoff_arcs' 3 ps tolerance by 0.01 ps (runs handoff_02 and
