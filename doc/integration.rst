@@ -329,7 +329,8 @@ clock runs. A reset held low for at least two cycles of its domain's clock
 resets the domain fully. rst_reg_n also resets the core side of the register
 crossing through a second synchronizer in clk_core, so clk_core must also run
 while rst_reg_n is low. Table 9 gives what each reset does alone and what is seen at
-the ports, from the interface document, section 7.
+the ports, from the interface document, section 7, which also defines how the
+edges are counted.
 
 .. list-table:: Table 9. Resets
    :header-rows: 1

@@ -60,10 +60,12 @@ and every output with a 10 fF load.
    ================= ==== ===== ========= ====== ======== ===============================================
 
 The scan budgets are 40 % of the period of the clock named, which is 10 ns in
-shift mode. The three clocks are asynchronous to each other. Every output port
-is driven directly by a flip-flop of its clock, with no logic after it. The
-exception is scan_out, which is 0 in the RTL and comes from the last
-flip-flop of its chain after stitching. The LLR and stream inputs are sampled
+shift mode. The three clocks are asynchronous to each other. Each may run at
+any frequency up to its rated one, in any ratio to the others. Only the cycle
+bounds of section 4.3 assume the rated periods. Every output port is driven
+directly by a flip-flop of its clock, with no logic after it. The exception is
+scan_out, which is 0 in the RTL and comes from the last flip-flop of its chain
+after stitching. The LLR and stream inputs are sampled
 on the rising edge of clk_core, and the register-port inputs on the rising
 edge of clk_reg.
 
@@ -130,8 +132,11 @@ so a codeword can arrive in 59 consecutive cycles. Before any other beat (beat
 0, or a beat while hunting) llr_ready is high only when the decoder holds no
 codeword and fewer than ten codewords hold hard-decision slots, so that a whole
 codeword could be loaded. This holds also for a beat 0 whose codeword is then
-discarded. llr_ready rises within four clk_core cycles after the decoder
-becomes free or a slot is released.
+discarded. Before beat 0 and while hunting, llr_ready is high within four
+clk_core cycles whenever the decoder holds no codeword and fewer than ten
+codewords hold slots. The decoder is free, holding no codeword, from the
+clk_core cycle in which STATUS[4] falls. This is before the counters take the
+codeword's verdicts.
 
 2.3 Alignment
 -------------
@@ -187,7 +192,9 @@ leaves no trace beyond the flag and the error count.
 
 Rule 5 covers a frame start that was due and did not come. The code rate is
 taken from each codeword's own beat 0 and is not compared with earlier
-codewords.
+codewords. Every codeword of a frame group has the same code rate. Where it
+changes inside a group, the scrambler indices of the group's later codewords
+are free.
 
 2.4 Loss of count
 -----------------
@@ -321,10 +328,12 @@ after ITER_MONITOR[3].
 ------------
 
 INGEST_ERRORS counts the events of sections 2.3 and 2.4 that Table 4 and the
-list mark as errors. CORRECTED[c] and FAILED[c] count the BCH codewords of
-channel c by verdict. They increase when a codeword's decoding ends, by the
-number of its BCH codewords with that verdict, all at once, before its packet
-is sent. Every counter is 32 bits and saturates at 0xFFFF_FFFF. A write of any
+list mark as errors. An ingest error is counted at the second rising edge of
+clk_core after the edge that transfers its beat. CORRECTED[c] and FAILED[c]
+count the BCH codewords of channel c by verdict. They increase when a
+codeword's decoding ends, by the number of its BCH codewords with that
+verdict, all at once, before ts_tvalid rises for the first beat of its packet.
+Every counter is 32 bits and saturates at 0xFFFF_FFFF. A write of any
 value clears a counter.
 
 ITER_MONITOR[c] follows the iterations of channel c. LAST is the number of
@@ -353,11 +362,12 @@ The port uses a four-phase handshake, and the phases are given below:
    reg_req for the next access only after reg_ack is low.
 
 reg_rdata is 0 while reg_ack is low and during the acknowledge of a write. With
-the clocks at their periods and both domains out of reset, reg_ack rises within
-8 clk_reg cycles after reg_req rises and falls within 8 clk_reg cycles after
-reg_req falls. A read returns the value that the register holds at the start
-of the clk_core cycle in which the access is performed. A write has taken
-effect when reg_ack rises, so a following read returns it.
+the clocks at their rated periods and both domains out of reset, reg_ack is
+high at the latest at the eighth rising edge of clk_reg after the first edge
+that samples reg_req high, and low at the latest at the eighth after the first
+edge that samples it low. A read returns the value that the register holds at
+the start of the clk_core cycle in which the access is performed. A write has
+taken effect when reg_ack rises, so a following read returns it.
 
 
 5. Pass-through
@@ -403,7 +413,9 @@ then belong to the packet that the reset ends. After the reset input rises,
 no transfer is accepted before the fourth rising edge of the domain's clock,
 and llr_ready is high from the eighth rising edge of clk_core at the latest.
 A register request is held by the requester and served once the register
-port and the core are both out of reset.
+port and the core are both out of reset. An output is low (or high) from the
+Nth rising edge when it has that value as sampled at the Nth edge and at every
+later one while the condition lasts.
 
 Table 7 gives what a reset of each domain alone does.
 
@@ -487,8 +499,8 @@ resource.
      - llr_ready stays low at beat 0 until the last beat of the oldest packet
        is transferred. The decoder never waits for a slot.
    * - Decoder busy
-     - llr_ready stays low at beat 0 until decoding ends. Beats 1 to 58 of a
-       codeword are never held.
+     - llr_ready stays low at beat 0 until the decoder is free (section 2.2).
+       Beats 1 to 58 of a codeword are never held.
    * - ts_tready low
      - The beat is held with every stream output unchanged. Decoding goes on
        until the buffer is full.

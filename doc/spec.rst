@@ -171,7 +171,8 @@ from a table of 24 constant 15-bit states.
 A frame group holds G codewords (interface document, section 2.1), and the
 channel context gives each codeword its index k in the group. Table 3 gives,
 for each codeword, the scrambler index of its BCH codeword 0 and the BCH
-codeword at which a new frame starts inside it.
+codeword at which a new frame starts inside it. It holds when every codeword
+of the group has the same code rate (interface document, section 2.3).
 
 .. table:: Table 3. Frame layout
 
@@ -257,7 +258,7 @@ of the last iteration. The first rule below that applies is taken:
    column weight among the rate's information columns. One error in each BCH
    codeword and none elsewhere makes at most T_rate rows fail, so a larger
    count shows more errors than the BCH code can correct. T_rate is a
-   generated constant.
+   generated constant of 40, 48 and 48 at rates 0.4, 0.6 and 0.8.
 3. Otherwise n = log_alpha(S) (0 to 1022). n <= 761 gives corrected, and bit
    c_j with j = 761 - n is inverted. With j < 752 a data bit changes, else
    only a parity bit.
@@ -524,7 +525,9 @@ in which the stream mux serves the other instances.
 7. Clocks, resets and modes
 ===========================
 
-Table 10 lists the clocks. The three are asynchronous to each other.
+Table 10 lists the clocks. The three are asynchronous to each other, and each
+may run at any frequency up to its functional-mode one, in any ratio to the
+others.
 
 .. table:: Table 10. Clocks
 
