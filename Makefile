@@ -9,6 +9,8 @@ ECO          ?= build/eco
 ECO_FINAL    := $(ECO)/final
 KIT          := build/kit_update
 KIT_VIEWS    := $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+RESET_PATCHES := eco/reset_ready_rtl.patch eco/reset_ready_tb.patch
+PATCHED      := build/patched
 FLOW_THREADS ?= 4
 export FLOW_THREADS
 
@@ -16,16 +18,18 @@ export FLOW_THREADS
 # Level
 # ---------------------------------------------------------------------------
 # The frozen design by default. LEVEL=1g25 builds the 1.25 GHz grade from
-# the same RTL on the updated kit, in its own folder, with its own
-# constraints and flow/settings_1g25.tcl, and repairs once more on the
-# extracted wires before finishing. LEVEL=compact builds the compact
-# derivative the same way at 909 ps, in its own outline
-# (flow/settings_compact.tcl).
+# the RTL with the ready-in-reset patch (build/patched) on the updated kit,
+# in its own folder, with its own constraints and flow/settings_1g25.tcl,
+# and repairs once more on the extracted wires before finishing.
+# LEVEL=compact builds the compact derivative the same way at 909 ps, in
+# its own outline (flow/settings_compact.tcl).
 LEVEL ?= frozen
 ifeq ($(LEVEL),1g25)
 FLOW        ?= build/1g25
 LEVEL_SDC   := constraints/dtmb_fec_1g25
 LEVEL_FILES := flow/settings_1g25.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+DESIGN_JSON := designs/dtmb_fec_1g25.json
+LEVEL_SOURCES := build/patched/copies.done
 ROUTED_DB    = $(FLOW)/10_routed_repair.odb
 CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := flow/settings_1g25.tcl
@@ -35,6 +39,8 @@ else ifeq ($(LEVEL),compact)
 FLOW        ?= build/compact
 LEVEL_SDC   := constraints/dtmb_fec_compact
 LEVEL_FILES := flow/settings_compact.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules $(KIT)/dont_use.txt
+DESIGN_JSON := designs/dtmb_fec_compact.json
+LEVEL_SOURCES := build/patched/copies.done
 ROUTED_DB    = $(FLOW)/10_routed_repair.odb
 CHECK_LEVEL := CHECK_KIT=$(KIT) CHECK_SDC=$(LEVEL_SDC)_func.sdc
 export FLOW_LEVEL_SETTINGS := flow/settings_compact.tcl
@@ -345,7 +351,7 @@ signoff_eco: eco eco_equivalence
 
 # The 1.25 GHz grade, from synthesis, held by its [frozen] table to the ECO
 # database's ports, pins and outline
-grade: $(KIT_VIEWS)
+grade: $(KIT_VIEWS) $(PATCHED)/copies.done
 	$(MAKE) LEVEL=1g25 FLOW=$(GRADE) FLOW_THREADS=$(GRADE_THREADS) finish
 
 signoff_1g25: grade eco
@@ -356,7 +362,7 @@ signoff_1g25: grade eco
 
 # The compact derivative, from synthesis in its own outline, held by its
 # [frozen] table to the ECO database's ports and pin order
-compact: $(KIT_VIEWS)
+compact: $(KIT_VIEWS) $(PATCHED)/copies.done
 	$(MAKE) LEVEL=compact FLOW=$(COMPACT) FLOW_THREADS=$(COMPACT_THREADS) finish
 
 signoff_compact: compact eco
@@ -525,7 +531,7 @@ FORCE:
 # changed nets are routed, repaired and routed again. Routing, finishing
 # and the GDS merge are the kit-update ECO's own stages.
 ECO2         := build/eco2
-ECO2_PATCHES := eco/iter_monitor_rtl.patch eco/iter_monitor_tb.patch
+ECO2_PATCHES := eco/iter_monitor_rtl.patch eco/iter_monitor_tb.patch $(RESET_PATCHES)
 ECO2_FINAL   := $(ECO2)/final
 ECO2_CONES   := $(ECO2)/cones/cones.txt
 ECO2_BASE    := eco/eco2_settings.tcl eco/eco2_netlist.tcl tools/eco2.mk tools/eco2_hook.tcl $(ECO_BASE)
@@ -689,28 +695,48 @@ $(SPARES)/equivalence.pass: $(SPARES)/equivalence.inputs
 endif
 
 # ---------------------------------------------------------------------------
-# Patched copies of the iteration-monitor ECO
+# Patched copies
 # ---------------------------------------------------------------------------
-# rtl/ and tb/ stay as frozen. The ECO level builds and tests copies of
-# them with the patches of eco/ applied, and a patch that no longer applies
-# exactly (no offset or fuzz) stops the build.
-.PHONY: eco2_copies
+# rtl/ and tb/ stay as frozen. A level with a changed RTL builds and tests
+# copies of them with patches of eco/ applied: the grade and the derivative
+# the ready-in-reset patches in build/patched, the iteration-monitor ECO
+# and the spare cells the ITER_MONITOR patches and then the same ones in
+# build/eco2. Each patch must apply exactly to the frozen files on its own
+# (no offset or fuzz), and the series in its order without fuzz, so a patch
+# that no longer matches stops the build.
+# Copies with a patch series applied: folder, patches
+define patched_copies
+	rm -rf $(1)/rtl $(1)/tb $(1)/frozen
+	mkdir -p $(1)/frozen
+	cp -r rtl tb $(1)/
+	cp -r rtl tb $(1)/frozen/
+	for patch in $(2); do \
+	  name=$$(basename $$patch .patch); \
+	  patch -p1 -F0 -N --batch --dry-run -d $(1)/frozen < $$patch > $(1)/$$name.frozen.log 2>&1 \
+	    || { cat $(1)/$$name.frozen.log; exit 1; }; \
+	  if grep -q 'offset\|fuzz' $(1)/$$name.frozen.log; then \
+	    cat $(1)/$$name.frozen.log; echo "$$patch applies to the frozen files only with an offset"; exit 1; \
+	  fi; \
+	  patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(1) < $$patch > $(1)/$$name.log 2>&1 \
+	    || { cat $(1)/$$name.log; exit 1; }; \
+	done
+	rm -rf $(1)/frozen
+	touch $@
+endef
+
+.PHONY: eco2_copies patched_copies
 eco2_copies: $(ECO2)/copies.done
+patched_copies: $(PATCHED)/copies.done
 
 $(ECO2)/copies.inputs: FORCE
 	@$(call stamp,$(sort $(wildcard rtl/*.sv rtl/generated/*.sv tb/*.sv)) $(ECO2_PATCHES))
 $(ECO2)/copies.done: $(ECO2)/copies.inputs
-	rm -rf $(ECO2)/rtl $(ECO2)/tb
-	mkdir -p $(ECO2)
-	cp -r rtl tb $(ECO2)/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -p1 -F0 -N --batch --no-backup-if-mismatch -d $(ECO2) < $$patch > $(ECO2)/$$(basename $$patch .patch).log 2>&1 \
-	    || { cat $(ECO2)/$$(basename $$patch .patch).log; exit 1; }; \
-	  if grep -q 'offset\|fuzz' $(ECO2)/$$(basename $$patch .patch).log; then \
-	    cat $(ECO2)/$$(basename $$patch .patch).log; echo "$$patch applies only with an offset"; exit 1; \
-	  fi; \
-	done
-	touch $@
+	$(call patched_copies,$(ECO2),$(ECO2_PATCHES))
+
+$(PATCHED)/copies.inputs: FORCE
+	@$(call stamp,$(sort $(wildcard rtl/*.sv rtl/generated/*.sv tb/*.sv)) $(RESET_PATCHES))
+$(PATCHED)/copies.done: $(PATCHED)/copies.inputs
+	$(call patched_copies,$(PATCHED),$(RESET_PATCHES))
 
 # ---------------------------------------------------------------------------
 # Own checks

@@ -1,33 +1,33 @@
 {
   "top": "dtmb_fec",
   "files": [
-    "rtl/dtmb_fec_pkg.sv",
-    "rtl/generated/bch_limits.sv",
-    "rtl/bch_log.sv",
-    "rtl/bch_syndrome.sv",
-    "rtl/channel_context.sv",
-    "rtl/check_lane.sv",
-    "rtl/check_mem.sv",
-    "rtl/clock_gate.sv",
-    "rtl/cyclic_rotator.sv",
-    "rtl/dtmb_fec.sv",
-    "rtl/generated/bch_log_table.sv",
-    "rtl/generated/ldpc_schedule_rom.sv",
-    "rtl/generated/scrambler_table.sv",
-    "rtl/hd_buffer.sv",
-    "rtl/lane_array.sv",
-    "rtl/layer_scheduler.sv",
-    "rtl/ldpc_decoder.sv",
-    "rtl/llr_ingest.sv",
-    "rtl/pass_pipe.sv",
-    "rtl/posterior_mem.sv",
-    "rtl/reg_file.sv",
-    "rtl/reg_port.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/ts_output.sv"
+    "build/patched/rtl/dtmb_fec_pkg.sv",
+    "build/patched/rtl/generated/bch_limits.sv",
+    "build/patched/rtl/bch_log.sv",
+    "build/patched/rtl/bch_syndrome.sv",
+    "build/patched/rtl/channel_context.sv",
+    "build/patched/rtl/check_lane.sv",
+    "build/patched/rtl/check_mem.sv",
+    "build/patched/rtl/clock_gate.sv",
+    "build/patched/rtl/cyclic_rotator.sv",
+    "build/patched/rtl/dtmb_fec.sv",
+    "build/patched/rtl/generated/bch_log_table.sv",
+    "build/patched/rtl/generated/ldpc_schedule_rom.sv",
+    "build/patched/rtl/generated/scrambler_table.sv",
+    "build/patched/rtl/hd_buffer.sv",
+    "build/patched/rtl/lane_array.sv",
+    "build/patched/rtl/layer_scheduler.sv",
+    "build/patched/rtl/ldpc_decoder.sv",
+    "build/patched/rtl/llr_ingest.sv",
+    "build/patched/rtl/pass_pipe.sv",
+    "build/patched/rtl/posterior_mem.sv",
+    "build/patched/rtl/reg_file.sv",
+    "build/patched/rtl/reg_port.sv",
+    "build/patched/rtl/reset_sync.sv",
+    "build/patched/rtl/sram_256x128.sv",
+    "build/patched/rtl/sram_64x256.sv",
+    "build/patched/rtl/sync_2ff.sv",
+    "build/patched/rtl/ts_output.sv"
   ],
   "inc": [],
   "clocks": [
@@ -62,11 +62,11 @@
   "bench": {
     "top": "dtmb_fec_tb",
     "files": [
-      "tb/pass_through_check.sv",
-      "tb/ingest_rule_check.sv",
-      "tb/stream_rule_check.sv",
-      "tb/register_rule_check.sv",
-      "tb/dtmb_fec_tb.sv"
+      "build/patched/tb/pass_through_check.sv",
+      "build/patched/tb/ingest_rule_check.sv",
+      "build/patched/tb/stream_rule_check.sv",
+      "build/patched/tb/register_rule_check.sv",
+      "build/patched/tb/dtmb_fec_tb.sv"
     ],
     "inc": [],
     "data": [

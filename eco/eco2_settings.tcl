@@ -16,8 +16,11 @@ close $handle
 # ---------------------------------------------------------------------------
 # Cones
 # ---------------------------------------------------------------------------
-# Registers whose next state the patch changes, as instance-name patterns
-set eco2_registers {u_reg_file.iteration_* u_decoder.u_scheduler.done_iterations* u_reg_file.read_data*}
+# Registers whose next state the patches change, as instance-name patterns:
+# the ITER_MONITOR registers and read data, and the ingest's ready register,
+# which the ready-in-reset patch also clears from the core reset
+# synchronizer's first plain stage
+set eco2_registers {u_reg_file.iteration_* u_decoder.u_scheduler.done_iterations* u_reg_file.read_data* u_ingest.ready_q}
 
 # ---------------------------------------------------------------------------
 # Placement, clock leaves and scan

@@ -45,8 +45,10 @@ step generated    sh -c 'python3 model/gen_tables.py && python3 model/schedule.p
 step bench        signoff run signoff/dtmb_fec.toml -j "$threads" --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench &
 pids=$!
 
-# Kit update views for the levels on the updated kit, made once before the lanes
+# Kit update views for the levels on the updated kit, and the grade's and the
+# derivative's patched copies of the RTL and bench, made once before the lanes
 step kit_views    make kit_update
+step copies       make patched_copies
 
 # Frozen design through detailed placement, with the stage checks, the proof,
 # the floorplan check and the early run. The ECO level's early run takes the
@@ -86,9 +88,10 @@ pids="$pids $!"
 ) &
 pids="$pids $!"
 
-# The iteration-monitor ECO: both patches applied exactly to the frozen RTL
-# and bench, the generated design description, the patched copy's bench and
-# coverage, the patched RTL's synthesis and the early run on its netlist.
+# The iteration-monitor ECO: its patches and the ready-in-reset ones applied
+# to the frozen RTL and bench, the generated design description, the patched
+# copy's bench and coverage, the patched RTL's synthesis and the early run on
+# its netlist.
 # The spare-cell level has the same synthesized netlist, which holds no
 # spare, so its early run sees none; its spare plan is checked on the spare
 # database after the spare stage.
