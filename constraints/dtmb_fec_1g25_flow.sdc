@@ -24,7 +24,7 @@ array set port_delay {
 source constraints/dtmb_fec_interfaces.sdc
 
 # Scan controls
-# scan_en and scan_mode change only between shift and capture, at the 10 ns test clock, where the shift mode's
-# constraints time them. Here only their hold is checked, so that the scan-enable tree is not built for the
-# functional clock.
+# scan_en changes only between shift and capture, at the 10 ns test clock, where the shift mode's constraints time
+# it against its budget. scan_mode is static during a test. Here only their hold is checked, so that the
+# scan-enable tree is not built for the functional clock.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]

@@ -12,10 +12,10 @@ source constraints/dtmb_fec_clocks.sdc
 # Crossings and asynchronous inputs: one functional core period
 set crossing_bound 909
 
-# Scan shift
-# While shifting, the tester holds scan_en and scan_mode high: every scan flip-flop takes its scan input, and each
-# domain's reset comes straight from its reset pin.
-set_case_analysis 1 [get_ports scan_en]
+# Scan test
+# The tester holds scan_mode high for the whole test, so each domain's reset comes straight from its reset pin.
+# scan_en is left free: it switches between shift and capture at the test clock, and is timed here against its
+# input budget on the scan-enable tree and the clock gates' test enables.
 set_case_analysis 1 [get_ports scan_mode]
 
 array set port_delay {

@@ -220,7 +220,15 @@ set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
   error "handoff_views: the written constraints hold no set_driving_cell line"
 }
+
+# scan_en is left free in the views, so that they carry its setup and hold
+# against clk_core for the chip's shift-mode timing.
+set drivers [llength $kept]
+set kept [lsearch -all -inline -not -regexp $kept {^\s*set_case_analysis\s.*scan_en}]
+if {[llength $kept] != $drivers - 1} {
+  error "handoff_views: the written constraints hold no single case analysis of scan_en"
+}
 set handle [open $handoff/${top_module}_model.sdc w]
 puts $handle [join $kept \n]
 close $handle
-puts "handoff_views: [expr {[llength $lines] - [llength $kept]}] driver lines left out of ${top_module}_model.sdc"
+puts "handoff_views: [expr {[llength $lines] - $drivers}] driver lines and the case analysis of scan_en left out of ${top_module}_model.sdc"
