@@ -346,8 +346,8 @@ edges are counted.
        counters return to their reset values, and the ingest hunts for a
        frame start. A register access that waits is performed after the
        reset.
-     - llr_ready and ts_tvalid are low from the fourth rising edge of
-       clk_core.
+     - llr_ready is low from the third rising edge of clk_core and
+       ts_tvalid from the fourth.
      - No transfer before the fourth rising edge of clk_core, and llr_ready
        is high from the eighth at the latest.
    * - rst_reg_n

@@ -70,7 +70,8 @@ on the rising edge of clk_core, and the register-port inputs on the rising
 edge of clk_reg.
 
 The block has two modes. In the functional mode scan_en and scan_mode are 0.
-In the shift mode both are 1 and every clock runs at 10 ns. The rest of this
+In the shift mode scan_mode is 1, scan_en is 1 to shift and 0 to capture, and
+every clock runs at 10 ns. The rest of this
 document describes the functional mode, except section 6.
 
 
@@ -388,8 +389,8 @@ clk_core, chain 6 in clk_fab and chain 7 in clk_reg, and no chain crosses
 between clocks. The chains are stitched in the layout. In the RTL scan_in is
 unused and scan_out is 0.
 
-In the shift mode scan_en and scan_mode are 1 and every clock runs at 10 ns.
-With scan_mode high the synchronized reset of each domain follows its reset
+In the shift mode scan_mode is 1 and every clock runs at 10 ns. scan_en is 1
+while the chains shift and 0 in a capture cycle. With scan_mode high the synchronized reset of each domain follows its reset
 input directly, so the tester controls rst_core_n and rst_reg_n as ordinary
 inputs. Every clock gate is enabled while scan_en is high. The flip-flops of
 the reset synchronizers are not in a chain.
@@ -404,12 +405,15 @@ assertion and its release both reach the logic on a clock edge. A reset held
 low for at least two cycles of its domain's clock resets the domain fully. The
 pass-through has no reset.
 
-No port accepts a transfer while the logic behind it is in reset. After the
-reset input falls, the ports of its domain are quiet from the fourth rising
-edge of the domain's clock at the latest (llr_ready and ts_tvalid low for the
-core, reg_ack and reg_rdata low for the register port). Beats taken at the
-LLR port before then are lost with the reset. Stream beats transferred before
-then belong to the packet that the reset ends. After the reset input rises,
+No port accepts a transfer while the logic behind it is in reset. After
+rst_core_n falls, llr_ready is low from the third rising edge of clk_core, the
+first at which the core's synchronized reset is asserted, and ts_tvalid from
+the fourth at the latest. After rst_reg_n falls, reg_ack and reg_rdata are low
+from the fourth rising edge of clk_reg at the latest. Beats taken at the LLR
+port at the first and second edges are lost with the reset. Stream beats
+transferred before the fourth edge belong to the packet that the reset ends.
+Release 1.0's databases (dtmb_fec and dtmb_fec_eco) lower llr_ready one edge
+later, from the fourth. After the reset input rises,
 no transfer is accepted before the fourth rising edge of the domain's clock,
 and llr_ready is high from the eighth rising edge of clk_core at the latest.
 A register request is held by the requester and served once the register

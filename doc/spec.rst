@@ -548,7 +548,10 @@ Each reset input has a reset synchronizer (reset_sync) in its domain. It has
 two asynchronous-reset flip-flops, which assert at once and release on the
 clock, followed by two ordinary flip-flops. The output of the second ordinary
 flip-flop is the domain's synchronous active-high reset, and everything else
-uses it. Assertion and release therefore both reach the logic on a clock edge,
+uses it. The ingest's ready register, which drives llr_ready, is also cleared
+from the first ordinary flip-flop (section 20), so that llr_ready is already
+low at the first edge at which the core's reset is asserted. Assertion and
+release therefore both reach the logic on a clock edge,
 so no flip-flop resets a cycle apart from the others and clock-gate enables
 change only on the clock. In scan_mode a mux after the last flip-flop takes
 the reset from the reset input instead. Every other flip-flop uses its
@@ -576,8 +579,11 @@ the core reset. It starts no access while the core is in reset. A core reset
 therefore neither cuts an access short nor repeats it, and an access that
 waits during a core reset completes after it.
 
-The block has two modes. In func, scan_en and scan_mode are 0. In shift, both
-are 1 and every clock runs at 10 ns. The four-state reset simulation checks
+The block has two modes. In func, scan_en and scan_mode are 0. In shift,
+scan_mode is 1, every clock runs at 10 ns and scan_en is left free, so that
+the shift mode's constraints time it against its 4 ns budget on the
+scan-enable tree and the clock gates' test enables, and time the capture
+paths too. The four-state reset simulation checks
 that no control output is unknown after reset.
 
 
