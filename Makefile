@@ -393,7 +393,9 @@ signoff_spares: spares spares_equivalence
 # Release
 # ---------------------------------------------------------------------------
 # Every level from synthesis, signed off with the release bars, with its own
-# checks and the hand-off views. The four flows run side by side, the
+# checks and the hand-off views of the delivered levels: the spare database,
+# the grade, the derivative and the iteration-monitor ECO. Release 1.0's
+# ECO database is no longer delivered. The four flows run side by side, the
 # iteration-monitor ECO follows on the kit-update ECO's database and the
 # spare stage on the iteration-monitor ECO's. A sign-off run holds about
 # 12 GB of its own beside 1 to 2 GB for each check in progress, so two run
@@ -403,14 +405,14 @@ signoff_spares: spares spares_equivalence
 RELEASE_CHECKS ?= 5
 
 release:
-	$(MAKE) kit_update
+	$(MAKE) kit_update patched_copies
 	$(MAKE) -j 4 finish eco eco_equivalence grade compact
 	$(MAKE) eco2 eco2_equivalence
 	$(MAKE) spares spares_equivalence
 	status=0; \
-	{ $(MAKE) handoff && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff && \
-	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff && $(MAKE) LEVEL=eco2 handoff && \
-	  $(MAKE) LEVEL=spares handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
+	{ $(MAKE) LEVEL=spares handoff && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff && \
+	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff && \
+	  $(MAKE) LEVEL=eco2 handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
 	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 signoff_spares \
 	  SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
 	wait $$views || { tail -20 build/release_handoff.log; status=1; }; \

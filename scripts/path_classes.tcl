@@ -76,6 +76,11 @@ if {[llength $done_iterations]} {
   lappend classes "from done_iterations" [list -from $done_iterations]
 }
 
+# The shift mode leaves scan_en free and times it against its budget.
+if {[string match *_shift.sdc $::env(CHECK_SDC)]} {
+  lappend classes "from scan_en" [list -from [get_ports scan_en]]
+}
+
 proc worst_slack {kind options} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $kind -group_path_count 1 {*}$options] {
@@ -91,9 +96,10 @@ set empty 0
 foreach {name options} $classes {
   set setup [worst_slack max $options]
   set hold  [worst_slack min $options]
-  if {$setup eq ""} {
+  if {$setup eq "" || $hold eq ""} {
     incr empty
-    puts [format "%-24s %10s %10s" $name - -]
+    puts [format "%-24s %10s %10s" $name [expr {$setup eq "" ? "-" : [format %.1f $setup]}] \
+                                          [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
     continue
   }
   puts [format "%-24s %10.1f %10.1f" $name $setup $hold]
