@@ -653,8 +653,10 @@ The figures of these notes have the following limits:
 The 1.25 GHz grade, dtmb_fec_1g25, is a second layout of the same block for
 chips that run clk_core at 1.25 GHz (specification, section 16). It was
 synthesized afresh on the updated kit and signed off in run grade_02, and its
-hand-off views are built in build/1g25/handoff (run handoff_02). It has the
-same RTL, cell name, die, macro placement, pins, pin order, M9 supply pins and
+hand-off views are built in build/1g25/handoff (run handoff_02). Its present
+layout, with the ready-in-reset change, is that of run ready_01 (section
+17). It has the same cell name, die, macro placement, pins, pin order, M9
+supply pins and
 scan chains as the ECO database, so sections 1 to 5, 7 and 10 hold for it
 with the figures below, and a chip takes either grade in the same floorplan
 and bump map.
@@ -764,8 +766,9 @@ The compact derivative, dtmb_fec_compact, is release 1.0's 1.1 GHz block in
 a die of 42,962 um2 (specification, section 17), for chips that need the
 block smaller. It was synthesized afresh on the updated kit and signed off in
 run compact_02, and its hand-off views are built in build/compact/handoff
-(run handoff_03). It is a new footprint and not a drop-in: the chip's
-floorplan and bump map are made for it. It keeps the RTL, the cell name
+(run handoff_03). Its present layout, with the ready-in-reset change, is
+that of run ready_01 (section 17). It is a new footprint and not a drop-in:
+the chip's floorplan and bump map are made for it. It keeps the cell name
 dtmb_fec, the macros, the clocks and their budgets, the resets, the scan
 chains, the pin edges and the pin order of the ECO database, so sections 2.1,
 2.3, 5.1, 5.2, 7 and 10 hold for it with the figures below.
@@ -909,7 +912,9 @@ The iteration-monitor ECO, dtmb_fec_eco2, adds ITER_MONITOR[c] at 0x40 +
 count since the register was cleared (interface document, sections 4.1
 and 4.2; specification, section 18). It is a functional ECO on the ECO
 database of sections 1 to 12, signed off in run eco2_02, and its hand-off
-views are built in build/eco2/handoff (run handoff_04). It keeps the cell
+views are built in build/eco2/handoff (run handoff_04). Its present layout
+also carries the ready-in-reset change and is that of run ready_01 (section
+17). It keeps the cell
 name dtmb_fec, the outline, the macros, the pins and their shapes, the pin
 order, the M9 supply pins, the clocks and their budgets and the resets, so
 sections 1 to 8 hold for it with the figures below.
@@ -979,7 +984,8 @@ groups of spare cells placed in free sites (specification, section 19). It
 is the database that goes to tape-out, release 1.4's level, signed off in
 run spares_02 and again in release 1.4's release run release_05, and its
 hand-off views are built in build/spares/handoff (``make LEVEL=spares
-handoff``). It keeps the cell name, the outline, the macros, the pins and
+handoff``). Its present layout is built on the iteration-monitor ECO with
+the ready-in-reset change and is that of run ready_01 (section 17). It keeps the cell name, the outline, the macros, the pins and
 their shapes, the pin order, the M9 supply pins, the clocks, the resets and
 the function of release 1.3, so sections 1 to 8 and 15 hold for it.
 
@@ -1053,3 +1059,54 @@ base layers, the cells' places and M8 and M9 stay as they are, and a later
 its clock from an ungated clk_core leaf buffer near its group and joins a
 clk_core chain between two flip-flops of that leaf, which lengthens the
 chain and the tester's load by one (specification, section 19.5).
+
+
+17. Present layouts
+===================
+
+The grade, the derivative, the iteration-monitor ECO and the spare
+database are delivered with two changes, and release 1.0's ECO database is
+no longer delivered, since the spare database carries all of its changes.
+Table 25 lists what changes for the chip.
+
+.. table:: Table 25. Changes of the present layouts
+
+   ==================  ==========================================================
+   Item                Change
+   ==================  ==========================================================
+   llr_ready in reset  low from the third rising edge of clk_core after
+                       rst_core_n falls, the first at which the core's
+                       synchronized reset is asserted (Table 9)
+   scan_en             timed in the shift mode against its 4 ns budget; the
+                       shift SDC carries its input delay, and every Liberty
+                       view has its setup and hold arcs against each clock
+   grade, derivative   new netlists and GDS from the patched RTL, with the
+                       same ports, pins, pin order and outline ([frozen] table)
+   ECO levels          the ready register's cone copied in the ECO stage; the
+                       spare groups are those of section 16
+   ==================  ==========================================================
+
+Table 26 gives the sign-off figures of the four levels from run ready_01.
+
+.. table:: Table 26. Figures of the present layouts (ps unless given)
+
+   ===========================  ============  ============  ============  ============
+   Figure                       Grade         Compact       Iteration     Spares
+                                                            ECO
+   ===========================  ============  ============  ============  ============
+   setup, func, SS              +9.4          +70.5         +39.5         +39.4
+   hold, func, FF               +16.7         +18.4         +15.6         +15.6
+   scan_en setup SS / hold FF   +4,406 / +48  +4,968 / +42  +3,870 / +58  +3,869 / +56
+   pass-through setup SS,       354 / 352     367 / 243     359 / 323     359 / 323
+   in / out
+   IR drop VDD / VSS (%)        1.33 / 1.52   1.21 / 1.42   1.52 / 1.45   1.52 / 1.45
+   power at the workload, TT    129.6 mW      114.7 mW      114.5 mW      114.5 mW
+   ===========================  ============  ============  ============  ============
+
+The views of the grade, the iteration-monitor ECO and the spare database
+agree with the layout within 2.4 ps on every arc that handoff_arcs compares.
+Those of the derivative are 5.8 to 8.2 ps off on every clk_core arc at
+each corner, while its clk_fab and clk_reg arcs agree within 2.2 ps,
+because its clk_core root buffer stands 71.6 um from the pin. Until that
+is mended, the derivative's LLR and stream ports should be timed at the
+chip with 8.2 ps of added margin.

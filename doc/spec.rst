@@ -22,7 +22,7 @@ not split. Ports, registers and the behaviour seen at them are given in the
 dtmb_fec interface document, and this specification does not repeat them.
 
 A faster grade of the block, dtmb_fec_1g25, runs clk_core at 1.25 GHz with
-the same RTL, die and pins. Section 16 gives what it changes.
+the same die and pins. Section 16 gives what it changes.
 
 
 1. Design
@@ -1047,7 +1047,8 @@ Table 19 lists the files of the grade. Everything else is release 1.0's.
    signoff/dtmb_fec_1g25.toml           sign-off configuration with the [frozen] table
    ===================================  =====================================================
 
-``make LEVEL=1g25`` builds the grade from the same RTL in its own folder,
+``make LEVEL=1g25`` builds the grade from the RTL with the ready-in-reset
+change (section 20) in its own folder,
 build/1g25. The stages are release 1.0's, with one more step after detailed
 routing that repairs setup and hold on the flow's extraction of the routed
 wires at SS and FF. Hold is repaired there with a margin of 16 ps, the
@@ -1383,10 +1384,10 @@ interface document (sections 4.1, 4.2, 7 and 8).
 The block is already in the chip's database, so the register is added by a
 functional ECO on release 1.0's kit-update ECO database (level dtmb_fec_eco,
 run eco_02), not by a new layout. The new level is dtmb_fec_eco2. The RTL
-stays frozen at commit 14b595f, and the frozen design, the kit-update ECO,
-the 1.25 GHz grade and the compact derivative are not changed and keep
-rebuilding byte for byte. None of them has the register, and its addresses
-read 0 there like every unmapped address.
+stays frozen at commit 14b595f, and the change is a patch. The frozen
+design, the kit-update ECO, the 1.25 GHz grade and the compact derivative
+do not have the register, and its addresses read 0 there like every
+unmapped address.
 
 18.2 RTL change
 ---------------
@@ -1923,3 +1924,76 @@ Table 39 gives the spare database's figures beside release 1.3's.
    banned cells in netlist and GDS          0 / 0             0 / 0             eco2_02,
                                                                                 spares_02
    =======================================  ================  ================  ==========
+
+
+20. Ready in reset
+==================
+
+20.1 Change
+-----------
+
+The ingest's ready register, which drives llr_ready, is cleared by the
+core's synchronized reset and also by reset_early of the core reset
+synchronizer, the output of its first ordinary flip-flop. In scan_mode
+reset_early follows the reset input, as the synchronized reset does.
+llr_ready is therefore low from the third rising edge of clk_core after
+rst_core_n falls, the first edge at which the synchronized reset is
+asserted, so no beat is transferred at an edge at which the ingest is in
+reset. After the reset input rises, the register stays clear until the
+synchronized reset is released, so the release is not changed.
+
+The register port captures a request only in registers that rst_reg_n
+resets, so it accepts none at an edge at which it is in reset, and a write
+accepted before then takes effect or not (interface document, section 7).
+The stream
+port sends, and a beat transferred at the third edge is one that the output
+stage offered before the reset and belongs to the packet that the reset
+ends (interface document, section 7).
+
+20.2 Levels
+-----------
+
+The change is two patches in eco/, one to the RTL and one to the bench
+(eco/README.rst, section 7). Table 40 gives how each level takes it.
+
+.. table:: Table 40. Levels and the ready-in-reset change
+
+   =================  ==========================================================
+   Level              Change
+   =================  ==========================================================
+   dtmb_fec           none: release 1.0's RTL, llr_ready low from the fourth edge
+   dtmb_fec_eco       none: release 1.0's RTL, llr_ready low from the fourth edge
+   dtmb_fec_1g25      synthesized and laid out afresh from the patched RTL, with
+                      the grade's flow unchanged (section 16)
+   dtmb_fec_compact   synthesized and laid out afresh from the patched RTL, with
+                      the derivative's flow unchanged (section 17)
+   dtmb_fec_eco2      the ready register's fan-in cone copied in the ECO stage
+                      beside the ITER_MONITOR cones (section 18.5)
+   dtmb_fec_spares    the spare stage on that database (section 19.6)
+   =================  ==========================================================
+
+
+20.3 Results
+------------
+
+Run ready_01 signed off the four levels with the change and with scan_en
+timed in the shift mode. Table 41 gives their worst slack beside that of
+their layouts before the change.
+
+.. table:: Table 41. Worst slack with the ready-in-reset change (ps)
+
+   =================  ================  ================  ================
+   Level              Setup SS,         scan_en setup,    Hold FF,
+                      before / after    SS / FF           before / after
+   =================  ================  ================  ================
+   dtmb_fec_1g25      +44.9 / +9.4      +4,406 / +5,217   +17.3 / +16.7
+   dtmb_fec_compact   +94.5 / +70.5     +4,968 / +5,473   +18.6 / +18.4
+   dtmb_fec_eco2      +39.8 / +39.5     +3,870 / +4,984   +16.0 / +15.6
+   dtmb_fec_spares    +39.5 / +39.4     +3,869 / +4,982   +16.0 / +15.6
+   =================  ================  ================  ================
+
+The grade's new layout keeps 9.4 ps of setup at SS, on the path from
+ts_tready to the output stage. The ECO levels' LLR input paths lose 65.7 ps
+of setup, because the ready register's copied cone reads llr_valid,
+llr_channel and llr_frame_start through port buffers of its own, and keep
+53.2 ps. Hold of scan_en at FF is at least 42.1 ps.

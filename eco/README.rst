@@ -160,10 +160,11 @@ of the installed one with one change each.
 ========================
 
 The iteration-monitor ECO (level dtmb_fec_eco2) is a functional change on
-the routed database of the kit-update ECO. The RTL and its tests are two
-patches, which make applies to copies of rtl/ and tb/ in build/eco2. A
-patch that applies only with an offset or fuzz stops the build, so both
-always match the frozen files exactly.
+the routed database of the kit-update ECO. Its RTL and tests are two
+patches, and the ready-in-reset patches of section 7 follow them. Make
+applies the four to copies of rtl/ and tb/ in build/eco2. Each must apply
+exactly to the frozen files on its own, and the series without fuzz, so a
+patch that no longer matches stops the build.
 
 Table 5 lists the files of the ECO.
 
@@ -242,3 +243,30 @@ flip-flop. The route step stops on any violation that the router leaves,
 and the splice step on a tie net without a wire, a wire for a net that is
 not a tie net, and any violation of the router's rule check on the whole
 layout.
+
+
+7. Ready in reset
+=================
+
+Two patches clear the ingest's ready register also from the first plain
+stage of the core reset synchronizer, so that llr_ready is low at the first
+clk_core edge at which the core reset is asserted (specification, section
+20). Table 7 lists them.
+
+.. table:: Table 7. Ready-in-reset patches
+
+   ======================  ================================================================
+   File                    Content
+   ======================  ================================================================
+   reset_ready_rtl.patch   reset_early output of reset_sync.sv, its connection in
+                           dtmb_fec.sv, and the ready register's clear in llr_ingest.sv
+   reset_ready_tb.patch    LLR port rule from the third edge of a core reset, and eight
+                           core resets while the ingest hunts in the core_reset run
+   ======================  ================================================================
+
+Make applies them alone to copies in build/patched, from which the grade and
+the compact derivative are synthesized and laid out, and after the
+iteration-monitor patches in build/eco2, where the ECO stage copies the
+ready register's fan-in cone (u_ingest.ready_q in eco2_settings.tcl) beside
+the ITER_MONITOR cones. The spare stage then takes that database. The
+frozen design and the kit-update ECO keep release 1.0's RTL.
