@@ -221,7 +221,15 @@ scan_en case analysis kept and gave the same figures, so the cause lies in
 the root wire and not in the changed view constraints. This is an open miss
 of the derivative's views.
 
-8. Not checked
+8. CI
+=====
+
+CI (.ci/run) on a clean clone of commit fd60c8b, with an empty build folder
+and an empty HOME at the default 8 threads, alone on the machine, passed
+its 26 steps (the new one makes the patched copies) in 8 minutes 58
+seconds. The longest step was the bench lane's sign-off run (531 s).
+
+9. Not checked
 ==============
 
 - The frozen design and the kit-update ECO were not signed off with the new
