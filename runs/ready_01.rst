@@ -102,6 +102,18 @@ among the exceptions. The four levels were then signed off with --record
    SIGNOFF PASS dtmb_fec_eco2: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS dtmb_fec_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Release 1.0's frozen design and ECO database, whose layouts did not change,
+were then signed off with the present shift constraints and --record, two
+at a time::
+
+   SIGNOFF PASS dtmb_fec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dtmb_fec_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every slack equals release_05's (setup at SS +103.0 and +39.7 ps, hold at
+FF +4.1 and +18.6 ps, shift setup at SS +186.2 and +116.8 ps), only their
+recorded timed endpoints and exceptions moved, and their own checks passed
+(eco_margin among them: 26.9 ps of the 50 ps reserve).
+
 The --record runs gave the same figures as the --release runs of the
 iteration-monitor ECO and the derivative. Each took 41 to 52 minutes with its own checks, at six checks, two
 at a time, and the version of the command is 1.6d.
@@ -232,10 +244,6 @@ seconds. The longest step was the bench lane's sign-off run (531 s).
 9. Not checked
 ==============
 
-- The frozen design and the kit-update ECO were not signed off with the new
-  shift constraints. Their record figures (timed endpoints, exceptions) will
-  move in the same way, so they need a --record run before the next release
-  run.
 - No release run was made. The iteration-monitor ECO and the derivative
   passed with --release except record; the spare database and the grade
   were signed off with --record only.

@@ -56,6 +56,8 @@ marks a figure that the run did not reach.
    rel_05 C  73aa269   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
    rel_05 I  73aa269   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
    rel_05 S  73aa269   43     94,245   release (PASS)      39.5      0.0       16.0 (FF)  0         0    27,400
+   ready F   f049441   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   ready E   f049441   43     92,574   sign-off (PASS)     39.7      0.0       18.6 (FF)  0         0    27,172
    ready G   d2d05b7   43     85,726   sign-off (PASS)     9.4       0.0       16.7 (FF)  127       0    26,424
    ready C   d2d05b7   43     85,402   sign-off (PASS)     70.5      0.0       18.4 (FF)  74 cells  0    26,430
    ready I   d2d05b7   43     92,982   sign-off (PASS)     39.5      0.0       15.6 (FF)  0         0    27,210
@@ -102,7 +104,9 @@ the tie nets, in a scratch session, so its overflow is 0.
 rel_05 F, E, G, C, I and S are the six levels of the release run release_05
 of release 1.4, from a clean checkout beside the locked set (S the spare
 cells).
-ready G, C, I and S are the four levels with the ready-in-reset change and
+ready F and E are release 1.0's databases signed off again with the present
+shift constraints and their figures recorded. ready G, C, I and S are the
+four levels with the ready-in-reset change and
 scan_en timed in the shift mode (run ready_01), each signed off with its
 figures recorded; I and C had passed every check with the release bars but
 the record before. The overflow of G (127) and C (74) is the gcells over

@@ -4,14 +4,14 @@ dtmb_fec,cell_area_um2,11308.6
 dtmb_fec,core_area_um2,51457.8
 dtmb_fec,die_area_um2,53437.9
 dtmb_fec,excepted_endpoints,2426
-dtmb_fec,exceptions,10
+dtmb_fec,exceptions,9
 dtmb_fec,hold_slack_ns,0.004114
 dtmb_fec,max_delays_ns,0.909
 dtmb_fec,period_ns,0.909
 dtmb_fec,power_mw,112.842
 dtmb_fec,setup_slack_ns,0.103006
 dtmb_fec,synth_cells,61037
-dtmb_fec,timed_endpoints,76030
+dtmb_fec,timed_endpoints,93923
 dtmb_fec,wire_length_um,866983
 dtmb_fec_1g25,bench_cycles_per_codeword,33941
 dtmb_fec_1g25,cell_area_um2,11560
@@ -46,14 +46,14 @@ dtmb_fec_eco,cell_area_um2,12308.8
 dtmb_fec_eco,core_area_um2,51457.8
 dtmb_fec_eco,die_area_um2,53437.9
 dtmb_fec_eco,excepted_endpoints,2426
-dtmb_fec_eco,exceptions,10
+dtmb_fec_eco,exceptions,9
 dtmb_fec_eco,hold_slack_ns,0.018584
 dtmb_fec_eco,max_delays_ns,0.909
 dtmb_fec_eco,period_ns,0.909
 dtmb_fec_eco,power_mw,114.572
 dtmb_fec_eco,setup_slack_ns,0.039671
 dtmb_fec_eco,synth_cells,61037
-dtmb_fec_eco,timed_endpoints,76030
+dtmb_fec_eco,timed_endpoints,93923
 dtmb_fec_eco,wire_length_um,882931
 dtmb_fec_eco2,bench_cycles_per_codeword,33942
 dtmb_fec_eco2,cell_area_um2,12346.8
