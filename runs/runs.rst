@@ -56,8 +56,8 @@ marks a figure that the run did not reach.
    rel_05 C  73aa269   43     84,225   release (PASS)      94.5      0.0       18.6 (FF)  55 cells  0    26,360
    rel_05 I  73aa269   43     92,805   release (PASS)      39.8      0.0       16.0 (FF)  0         0    27,198
    rel_05 S  73aa269   43     94,245   release (PASS)      39.5      0.0       16.0 (FF)  0         0    27,400
-   ready F   f049441   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
-   ready E   f049441   43     92,574   sign-off (PASS)     39.7      0.0       18.6 (FF)  0         0    27,172
+   ready F   fd60c8b   43     83,438   sign-off (PASS)     103.0     0.0       4.1 (FF)   69 cells  0    26,172
+   ready E   fd60c8b   43     92,574   sign-off (PASS)     39.7      0.0       18.6 (FF)  0         0    27,172
    ready G   d2d05b7   43     85,726   sign-off (PASS)     9.4       0.0       16.7 (FF)  127       0    26,424
    ready C   d2d05b7   43     85,402   sign-off (PASS)     70.5      0.0       18.4 (FF)  74 cells  0    26,430
    ready I   d2d05b7   43     92,982   sign-off (PASS)     39.5      0.0       15.6 (FF)  0         0    27,210
