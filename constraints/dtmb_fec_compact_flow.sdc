@@ -15,13 +15,18 @@ set crossing_bound 909
 # scan_en and scan_mode are left free here, so that layout also sees and repairs the shift paths and the reset
 # bypass at the functional clock rates. The sign-off modes hold them by case analysis.
 
+# Pass-through: each edge gets 225 ps inside the block (1,250 - 25 - 1,000), so that a hop between two
+# instances leaves the top at least 775 ps. pass_out also keeps 60 ps of hold beyond the interface's, so
+# that clk_fab may reach the next instance of a chain about 80 ps late. Sign-off times the specification's
+# 650 ps and a hold requirement of 0.
 array set port_delay {
   llr      360
   stream   410
-  pass     650
+  pass     1000
   register 4000
 }
 source constraints/dtmb_fec_interfaces.sdc
+set_output_delay {*}$fab_arrival -min -60 [get_ports pass_out*]
 
 # Scan controls
 # scan_en changes only between shift and capture, at the 10 ns test clock, where the shift mode's constraints time

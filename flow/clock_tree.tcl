@@ -45,6 +45,58 @@ clock_tree_synthesis \
   -max_sink_slew $clock_max_sink_slew \
   -sink_clustering_size $clock_cluster_size
 
+# ---------------------------------------------------------------------------
+# Root buffers
+# ---------------------------------------------------------------------------
+# The tree builder puts a root buffer where the tree's first branches start,
+# which can be far from the clock pin (72.8 um in one compact layout). A view
+# models the wire ahead of the buffer only as pin capacitance, so its clock
+# arcs then miss the routed timing. A level that sets clock_root_distance
+# gets each root buffer in the row nearest its pin; release 1.0's trees keep
+# their roots where the tree builder put them.
+set root_buffers {}
+if {[info exists clock_root_distance]} {
+  foreach clock [all_clocks] {
+    set port  [get_full_name [lindex [get_property $clock sources] 0]]
+    set bterm [$block findBTerm $port]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      error "clock_tree: $port drives [llength $loads] pins, not one root buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      error "clock_tree: $port drives [$buffer getName], not a root buffer"
+    }
+    set box   [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box dx] < $width} continue
+      set dx [expr {max([$row_box xMin] - $pin_x, $pin_x - [$row_box xMax], 0)}]
+      set dy [expr {max([$row_box yMin] - $pin_y, $pin_y - [$row_box yMax], 0)}]
+      if {$dx + $dy < $best_distance} {
+        set best_distance [expr {$dx + $dy}]
+        set best $row
+      }
+    }
+    set row_box [$best getBBox]
+    set site    [[$best getSite] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+    lassign [[$buffer findITerm A] getAvgXY] - old_x old_y
+    $buffer setOrient [$best getOrient]
+    $buffer setLocation $x [$row_box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend root_buffers $buffer $pin_x $pin_y \
+      [expr {(abs($old_x - $pin_x) + abs($old_y - $pin_y)) / double($dbu)}]
+  }
+}
+
 # Net at the head of a tree branch: a port or a clock gate output, found by
 # walking up through the tree's buffers and inverters
 proc clock_root {net} {
@@ -122,6 +174,16 @@ dict for {name root} $macro_clocks {
 
 # The new buffers stand on the macros' edges until they find legal sites.
 detailed_placement
+
+foreach {buffer pin_x pin_y old_distance} $root_buffers {
+  lassign [[$buffer findITerm A] getAvgXY] - x y
+  set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+  puts [format "clock_tree: root buffer %s %.1f um from its pin (%.1f um as built)" \
+    [$buffer getName] $distance $old_distance]
+  if {$distance > $clock_root_distance} {
+    error "clock_tree: [$buffer getName] stands $distance um from its pin, over $clock_root_distance um"
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Port budgets and repair

@@ -22,6 +22,12 @@ set cell_vts       {LVT RVT SLVT}
 set level_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Root buffers in the row beside their pins, at most 10 um away
+set clock_root_distance 10.0
+
+# ---------------------------------------------------------------------------
 # Repair after routing
 # ---------------------------------------------------------------------------
 # Setup and hold are repaired once more on the extracted wires. Sign-off

@@ -2,9 +2,9 @@
 # settings_compact.tcl : settings of the compact derivative, by stage
 # ---------------------------------------------------------------------------
 
-# Read after flow/settings.tcl. Scan, clock tree, routing layers and the
-# supply grid stay release 1.0's. The outline, the macro places and the row
-# rules change, and the level takes the updated kit.
+# Read after flow/settings.tcl. Scan, routing layers and the supply grid
+# stay release 1.0's. The outline, the macro places, the row rules and the
+# place of the clock roots change, and the level takes the updated kit.
 
 # ---------------------------------------------------------------------------
 # Floorplan: outline
@@ -56,6 +56,12 @@ set kit_views $::env(FLOW_KIT)
 # SLVT for logic on critical paths only, as in the 1.25 GHz grade
 set cell_vts       {LVT RVT SLVT}
 set level_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Root buffers in the row beside their pins, at most 10 um away
+set clock_root_distance 10.0
 
 # ---------------------------------------------------------------------------
 # Repair after routing
