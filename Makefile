@@ -301,6 +301,11 @@ handoff_arcs: $(HANDOFF)/$(TOP)_$(HANDOFF_CORNER).lib
 	  || { grep -v WARNING $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log | tail -30; exit 1; }
 	@sed -n '/^design /,$$p' $(HANDOFF_RUN)/handoff_arcs_$(HANDOFF_CORNER).log
 
+.PHONY: handoff_arcs_all
+handoff_arcs_all:
+	status=0; for corner in $(HANDOFF_CORNERS); do \
+	  $(MAKE) handoff_arcs HANDOFF_CORNER=$$corner || status=1; done; exit $$status
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -397,7 +402,8 @@ signoff_spares: spares spares_equivalence
 # the grade, the derivative and the iteration-monitor ECO. Release 1.0's
 # ECO database is no longer delivered. The four flows run side by side, the
 # iteration-monitor ECO follows on the kit-update ECO's database and the
-# spare stage on the iteration-monitor ECO's. A sign-off run holds about
+# spare stage on the iteration-monitor ECO's, and each level's views are
+# compared with its layout at every corner. A sign-off run holds about
 # 12 GB of its own beside 1 to 2 GB for each check in progress, so two run
 # at a time at RELEASE_CHECKS checks each, and the next level starts as soon
 # as one ends. The hand-off views are built beside them. The lock check
@@ -410,9 +416,9 @@ release:
 	$(MAKE) eco2 eco2_equivalence
 	$(MAKE) spares spares_equivalence
 	status=0; \
-	{ $(MAKE) LEVEL=spares handoff && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff && \
-	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff && \
-	  $(MAKE) LEVEL=eco2 handoff; } > build/release_handoff.log 2>&1 & views=$$!; \
+	{ $(MAKE) LEVEL=spares handoff handoff_arcs_all && $(MAKE) LEVEL=1g25 FLOW=$(GRADE) handoff handoff_arcs_all && \
+	  $(MAKE) LEVEL=compact FLOW=$(COMPACT) handoff handoff_arcs_all && \
+	  $(MAKE) LEVEL=eco2 handoff handoff_arcs_all; } > build/release_handoff.log 2>&1 & views=$$!; \
 	$(MAKE) -j 2 signoff_frozen signoff_eco signoff_1g25 signoff_compact signoff_eco2 signoff_spares \
 	  SIGNOFF_FLAGS="--release -j $(RELEASE_CHECKS)" || status=1; \
 	wait $$views || { tail -20 build/release_handoff.log; status=1; }; \
@@ -805,8 +811,25 @@ check_reset:
 check_slvt:
 	python3 -B scripts/check_slvt.py $(CHECK_NETLIST)
 
+# Hop figures that the integration notes give the chip for each level, in
+# ps: time left to the top at SS and lateness of clk_fab allowed at FF
+HOP_LEVEL              := $(if $(filter eco,$(CHECK_ON)),eco,$(LEVEL))
+PASS_HOP_frozen        := 787.7
+PASS_LATENESS_frozen   := 66.8
+PASS_HOP_eco           := 757.2
+PASS_LATENESS_eco      := 75.8
+PASS_HOP_eco2          := 757.2
+PASS_LATENESS_eco2     := 75.8
+PASS_HOP_spares        := 757.2
+PASS_LATENESS_spares   := 75.7
+PASS_HOP_1g25          := 807.0
+PASS_LATENESS_1g25     := 85.8
+PASS_HOP_compact       := 783.7
+PASS_LATENESS_compact  := 96.5
+
 check_passthrough:
-	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef $(CHECK_KIT))
+	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef $(CHECK_KIT) \
+	  CHECK_HOP=$(PASS_HOP_$(HOP_LEVEL)) CHECK_LATENESS=$(PASS_LATENESS_$(HOP_LEVEL)))
 
 check_banned:
 	python3 -B scripts/check_banned.py $(CHECK_NETLIST)

@@ -108,12 +108,43 @@ foreach {edge ports start_pattern end_pattern} {
     if {$count != $bits} {
       lappend faults "$edge $corner: $count timed paths, the bus has $bits"
     }
+    set worst_slack($edge,$corner,$check) $worst
     if {$worst ne "" && $worst < 0} {
       lappend faults [format "%s %s: %s misses by %.1f ps" $edge $corner $worst_path [expr {-$worst}]]
     }
     lappend results [format "%-4s %-3s %-5s %4d paths  worst slack %s" $edge $corner \
                        [expr {$check eq "max" ? "setup" : "hold"}] $count \
                        [expr {$worst eq "" ? "none" : [format "%7.1f ps" $worst]}]]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Hop between two instances
+# ---------------------------------------------------------------------------
+# Stage 2 of one instance feeds stage 1 of the next, so the top has the
+# 1,225 ps after setup uncertainty less what both edges use inside the block
+# (575 ps less each setup margin at SS). For hold, clk_fab may reach the next
+# instance by the sum of both hold margins at FF later. The integration notes
+# give the chip both figures for each level, to 0.1 ps, and the layout must
+# leave at least them. A placed layout has ideal clocks, so it is not compared.
+set hop_limit      [expr {[info exists ::env(CHECK_HOP)] ? $::env(CHECK_HOP) : ""}]
+set lateness_limit [expr {[info exists ::env(CHECK_LATENESS)] ? $::env(CHECK_LATENESS) : ""}]
+if {!$routed} {
+  lappend results "hop not compared on a placed layout"
+} elseif {$hop_limit eq "" || $lateness_limit eq ""} {
+  lappend faults "no hop figures given (CHECK_HOP, CHECK_LATENESS)"
+} elseif {[lsearch -exact [array get worst_slack] ""] >= 0} {
+  lappend faults "hop not computed, an edge has no timed path"
+} else {
+  set hop      [expr {1225.0 - (575.0 - $worst_slack(in,ss,max)) - (575.0 - $worst_slack(out,ss,max))}]
+  set lateness [expr {$worst_slack(in,ff,min) + $worst_slack(out,ff,min)}]
+  lappend results [format "hop  ss  setup  %7.1f ps left to the top (notes: %s)" $hop $hop_limit]
+  lappend results [format "hop  ff  hold   %7.1f ps of clk_fab lateness (notes: %s)" $lateness $lateness_limit]
+  if {$hop < $hop_limit - 0.05} {
+    lappend faults [format "hop: %.1f ps left to the top, the integration notes give %s" $hop $hop_limit]
+  }
+  if {$lateness < $lateness_limit - 0.05} {
+    lappend faults [format "hop: %.1f ps of clk_fab lateness allowed, the integration notes give %s" $lateness $lateness_limit]
   }
 }
 
@@ -127,4 +158,4 @@ if {[llength $faults]} {
   puts "check_passthrough: FAIL, [llength $faults] faults"
   exit 1
 }
-puts "check_passthrough: PASS, 650 ps budget met both ways at SS and FF"
+puts "check_passthrough: PASS, 650 ps budget met both ways at SS and FF[expr {$routed ? ", hop figures kept" : ""}]"
