@@ -17,8 +17,9 @@ set crossing_bound 909
 
 # Pass-through: each edge gets 225 ps inside the block (1,250 - 25 - 1,000), so that a hop between two
 # instances leaves the top at least 775 ps. pass_out also keeps 60 ps of hold beyond the interface's, so
-# that clk_fab may reach the next instance of a chain about 80 ps late. Sign-off times the specification's
-# 650 ps and a hold requirement of 0.
+# that clk_fab may reach the next instance of a chain about 80 ps late, and drives its pins within 100 ps at
+# SS, so that the hold delay is not left to a weak port buffer. Sign-off times the specification's 650 ps
+# and a hold requirement of 0.
 array set port_delay {
   llr      360
   stream   410
@@ -27,6 +28,7 @@ array set port_delay {
 }
 source constraints/dtmb_fec_interfaces.sdc
 set_output_delay {*}$fab_arrival -min -60 [get_ports pass_out*]
+set_max_transition 100 [get_ports pass_out*]
 
 # Scan controls
 # scan_en changes only between shift and capture, at the 10 ns test clock, where the shift mode's constraints time

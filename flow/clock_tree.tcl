@@ -175,6 +175,135 @@ dict for {name root} $macro_clocks {
 # The new buffers stand on the macros' edges until they find legal sites.
 detailed_placement
 
+# ---------------------------------------------------------------------------
+# Clock buffers over the M5 straps
+# ---------------------------------------------------------------------------
+# A clock buffer draws current on every edge, and the rows' 0.018 um rails
+# carry it to the nearest M5 strap. Rows that end beside a macro or the
+# core's edge leave up to 5 um of rail beyond the last strap, where one large
+# buffer dropped 1.6 % of the supply. A level that sets
+# clock_buffers_on_straps gets each clock buffer that stands further from a
+# strap than half the strap pitch moved within its row to span a VDD and VSS
+# strap pair, so that its current leaves the rails at once. The buffers are
+# held while the rest is legalized around them.
+set strapped {}
+if {[info exists clock_buffers_on_straps]} {
+  # Strap spans on M5 of each supply net
+  foreach net {VDD VSS} {
+    set spans($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend spans($net) [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    set spans($net) [lsort -unique $spans($net)]
+  }
+
+  # A VDD strap with the VSS strap beside it, as {left right}
+  set pairs {}
+  foreach vdd $spans(VDD) {
+    foreach vss $spans(VSS) {
+      set left  [expr {min([lindex $vdd 0], [lindex $vss 0])}]
+      set right [expr {max([lindex $vdd 1], [lindex $vss 1])}]
+      if {$right - $left < $dbu} {
+        lappend pairs [list $left $right]
+      }
+    }
+  }
+  if {![llength $pairs]} {
+    error "clock_tree: no VDD and VSS strap pairs on M5"
+  }
+
+  # Occupied spans of each row: fixed cells, then the moved buffers
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  set lefts [lsort -integer [lmap span $spans(VDD) { lindex $span 0 }]]
+  set half_pitch [expr {([lindex $lefts 1] - [lindex $lefts 0]) / 2}]
+  set dead_ends 0
+  set unplaced 0
+  foreach inst $buffers {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+        set row $candidate
+        break
+      }
+    }
+    if {$row eq ""} {
+      error "clock_tree: [$inst getName] stands in no row"
+    }
+    set box  [$row getBBox]
+    set site [[$row getSite] getWidth]
+
+    # Rail from the buffer to the nearest strap of each supply in its row
+    set center [expr {$x + $width / 2}]
+    set reach 0
+    foreach net {VDD VSS} {
+      set nearest 1e18
+      foreach span $spans($net) {
+        lassign $span left right
+        if {$right <= [$box xMin] || $left >= [$box xMax]} continue
+        set nearest [expr {min($nearest, abs(($left + $right) / 2 - $center))}]
+      }
+      set reach [expr {max($reach, $nearest)}]
+    }
+    if {$reach <= $half_pitch} continue
+    incr dead_ends
+
+    set best ""
+    set best_distance 1e18
+    foreach pair $pairs {
+      lassign $pair left right
+      set target [expr {($left + $right - $width) / 2}]
+      set target [expr {[$box xMin] + round(double($target - [$box xMin]) / $site) * $site}]
+      if {$target < [$box xMin] || $target + $width > [$box xMax]} continue
+      if {$target > $left || $target + $width < $right} continue
+      set free 1
+      foreach span [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+        if {$target < [lindex $span 1] && $target + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free && abs($target - $x) < $best_distance} {
+        set best_distance [expr {abs($target - $x)}]
+        set best $target
+      }
+    }
+    if {$best eq ""} {
+      incr unplaced
+      continue
+    }
+    $inst setLocation $best $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $best [expr {$best + $width}]]
+    lappend strapped $inst
+  }
+  detailed_placement
+  foreach inst $strapped {
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "clock_tree: %d of %d clock buffers more than %.1f um of rail from a strap, %d moved over an M5 strap pair, %d in rows without a free one" \
+    $dead_ends [llength $buffers] [expr {$half_pitch / double($dbu)}] [llength $strapped] $unplaced]
+}
+
 foreach {buffer pin_x pin_y old_distance} $root_buffers {
   lassign [[$buffer findITerm A] getAvgXY] - x y
   set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]

@@ -60,8 +60,10 @@ set level_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_A
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# Root buffers in the row beside their pins, at most 10 um away
-set clock_root_distance 10.0
+# Root buffers in the row beside their pins, at most 10 um away, and clock
+# buffers at the ends of rows over an M5 strap pair
+set clock_root_distance     10.0
+set clock_buffers_on_straps 1
 
 # ---------------------------------------------------------------------------
 # Repair after routing
