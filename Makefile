@@ -822,10 +822,10 @@ PASS_HOP_eco2          := 757.2
 PASS_LATENESS_eco2     := 75.8
 PASS_HOP_spares        := 757.2
 PASS_LATENESS_spares   := 75.7
-PASS_HOP_1g25          := 807.0
-PASS_LATENESS_1g25     := 85.8
-PASS_HOP_compact       := 783.7
-PASS_LATENESS_compact  := 96.5
+PASS_HOP_1g25          := 781.2
+PASS_LATENESS_1g25     := 93.5
+PASS_HOP_compact       := 784.4
+PASS_LATENESS_compact  := 89.7
 
 check_passthrough:
 	$(call own_check,scripts/check_passthrough.tcl,CHECK_DESIGN=$(CHECK_DEF) CHECK_SPEF=$(CHECKS)/passthrough.spef $(CHECK_KIT) \

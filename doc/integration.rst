@@ -651,12 +651,12 @@ The figures of these notes have the following limits:
 ======================
 
 The 1.25 GHz grade, dtmb_fec_1g25, is a second layout of the same block for
-chips that run clk_core at 1.25 GHz (specification, section 16). It was
-synthesized afresh on the updated kit and signed off in run grade_02, and its
-hand-off views are built in build/1g25/handoff (run handoff_02). Its present
-layout, with the ready-in-reset change, is that of run ready_01 (section
-17). It has the same cell name, die, macro placement, pins, pin order, M9
-supply pins and
+chips that run clk_core at 1.25 GHz (specification, section 16). It is
+synthesized on the updated kit from the RTL with the ready-in-reset change
+(section 17), laid out with each clock's root buffer beside its pin and the
+pass-through held to the hop figures of section 13.3, and signed off in run
+roots_01. Its hand-off views are built in build/1g25/handoff. It has the
+same cell name, die, macro placement, pins, pin order, M9 supply pins and
 scan chains as the ECO database, so sections 1 to 5, 7 and 10 hold for it
 with the figures below, and a chip takes either grade in the same floorplan
 and bump map.
@@ -669,27 +669,27 @@ Table 15 lists what differs from the ECO database.
 .. table:: Table 15. The grade against the ECO database
 
    =================================  ======================  ======================
-   Figure                             ECO, eco_02             Grade, grade_02
+   Figure                             ECO, eco_02             Grade, roots_01
    =================================  ======================  ======================
    clk_core period                    909 ps (1.1 GHz)        800 ps (1.25 GHz)
-   clk_core latency, SS               306.9 ps                332.2 ps
-   clk_core latency, TT / FF          231.5 / 188.6 ps        249.6 / 203.0 ps
-   clk_core port skew, SS             11.7 ps (limit 45.5)    18.0 ps (limit 40.0)
-   clk_fab latency, SS                195.9 ps                190.9 ps
-   clk_reg latency, SS                60.5 ps                 63.6 ps
-   Standard cells, routed             85,283, no SLVT         79,082, 3.5 % SLVT
-   Power at the workload, TT          114.6 mW                129.3 mW
-   Current per rail at 0.70 V         164 mA                  185 mA
-   IR drop in the block, VDD / VSS    1.52 / 1.45 %           1.39 / 1.51 %
-   Left to the chip, VDD / VSS        1.48 / 1.55 %           1.61 / 1.49 %
+   clk_core latency, SS               306.9 ps                320.2 ps
+   clk_core latency, TT / FF          231.5 / 188.6 ps        240.7 / 195.7 ps
+   clk_core port skew, SS             11.7 ps (limit 45.5)    8.0 ps (limit 40.0)
+   clk_fab latency, SS                195.9 ps                194.1 ps
+   clk_reg latency, SS                60.5 ps                 56.6 ps
+   Standard cells, routed             85,283, no SLVT         79,695, 5.6 % SLVT
+   Power at the workload, TT          114.6 mW                130.4 mW
+   Current per rail at 0.70 V         164 mA                  186 mA
+   IR drop in the block, VDD / VSS    1.52 / 1.45 %           1.27 / 1.41 %
+   Left to the chip, VDD / VSS        1.48 / 1.55 %           1.73 / 1.59 %
    Liberty views                      build/eco/handoff       build/1g25/handoff
    =================================  ======================  ======================
 
 The outside delays of the LLR and stream ports are the specification's 360 ps
 and 410 ps in both grades, so the demapper cluster and the stream mux keep
 their budgets. Inside the block these port paths have 109 ps less, and the
-worst of them met 800 ps with +44.9 ps (llr_channel[0]) and +47.5 ps
-(ts_tready) at SS.
+worst of them meet 800 ps with +29.6 ps (from the LLR inputs) and +78.2 ps
+(from ts_tready) at SS.
 
 13.2 Power and IR drop
 ----------------------
@@ -700,26 +700,26 @@ run, which took 137.5 us at 800 ps for the same codewords as in section 9.
 .. table:: Table 16. Power of the grade at the workload, TT (mW)
 
    ==========================  ======  ========
-   Group                       eco_02  grade_02
+   Group                       eco_02  roots_01
    ==========================  ======  ========
-   sequential                  27.2    30.7
-   combinational               9.0     9.8
-   clock network               10.5    12.0
-   SRAM macros (estimate)      67.8    76.9
-   total                       114.6   129.3
+   sequential                  27.2    31.1
+   combinational               9.0     10.0
+   clock network               10.5    12.5
+   SRAM macros (estimate)      67.8    76.8
+   total                       114.6   130.4
    leakage, within the total   1.3     1.3
    ==========================  ======  ========
 
-Eight instances of the grade draw about 1,035 mW at this workload, 185 mA
+Eight instances of the grade draw about 1,044 mW at this workload, 186 mA
 for each instance at 0.70 V. The IR analysis of the grade takes the macros
 at 3.41 mW and 4.55 mW, the specification's figures scaled with the clock.
-The block drops 1.39 % (9.76 mV) on VDD and 1.51 % (10.58 mV) on VSS, both
-worst at the macro clock buffer clkbuf_macro_4 at (57.67, 64.0) um, so the
-chip's grid may drop 1.61 % (11.24 mV) on VDD and 1.49 % (10.42 mV) on VSS
-between its supply and the bumps at the block. The VSS share is 0.06 % less
-than the ECO database leaves. The chip's own drop also grows with its
-clock, so a chip that moves to 1.25 GHz checks its grid against these
-shares, not against those of Table 11.
+The block drops 1.27 % (8.92 mV) on VDD, worst at the buffer rebuffer11515
+at (57.56, 132.57) um, and 1.41 % (9.87 mV) on VSS, worst at a register of
+the posterior memory interface at (58.13, 18.36) um. The chip's grid may
+therefore drop 1.73 % (12.08 mV) on VDD and 1.59 % (11.13 mV) on VSS between
+its supply and the bumps at the block, 0.25 % and 0.04 % more than the ECO
+database leaves. The chip's own drop also grows with its clock, so a chip that moves to 1.25 GHz checks its grid
+against these shares, not against those of Table 11.
 
 13.3 Pass-through
 -----------------
@@ -730,33 +730,32 @@ measured them with the updated rules.
 .. table:: Table 17. Pass-through timing of the grade (ps)
 
    ===================================  ======  ========
-   Figure                               eco_02  grade_02
+   Figure                               eco_02  roots_01
    ===================================  ======  ========
-   input, setup margin at SS            359.4   359.6
-   output, setup margin at SS           322.8   260.7
-   input, hold margin at FF             18.6    21.9
-   output, hold margin at FF            57.2    57.8
+   input, setup margin at SS            359.4   352.1
+   output, setup margin at SS           322.8   354.1
+   input, hold margin at FF             18.6    22.3
+   output, hold margin at FF            57.2    71.2
    ===================================  ======  ========
 
-The output uses 314.3 ps of its 575 ps and the input 215.4 ps, so a chain of
-the grade leaves the top 695.3 ps for each hop (757.2 ps with the ECO
+The output uses 220.9 ps of its 575 ps and the input 222.9 ps, so a chain of
+the grade leaves the top 781.2 ps for each hop (757.2 ps with the ECO
 database). For hold the hop holds with any wire delay while clk_fab reaches
-instance n+1 no more than 79.7 ps after instance n. A chain is built of one
-grade only, since the hop figures of section 5.3 are measured for equal
-instances.
+instance n+1 no more than 93.5 ps after instance n. The grade's layout flow
+gives each edge 225 ps inside the block, pass_out 60 ps of hold beyond the
+interface's and a slew of at most 100 ps at SS, so that a hop leaves the
+top at least 775 ps, and
+check_passthrough holds each layout to the two hop figures given here. A
+chain is built of one grade only, since the hop figures of section 5.3 are
+measured for equal instances.
 
 13.4 Liberty views
 ------------------
 
 The grade's views have the names of section 11 and are used in the same way.
 They were compared with the grade's routed database as in section 11.2. At
-TT and FF every arc agrees within 2.83 and 2.66 ps. At SS the late arc of
-ts_tdata[0] is 3.01 ps later than the layout, 0.01 ps over the 3 ps that the
-comparison allows, and its early arc 1.82 ps later. The view's load axis has
-no point near the 10 fF load, and the delay between its points is
-interpolated. The SS view is therefore pessimistic for setup at the stream
-mux, and a top that times hold behind the stream outputs with it keeps 2 ps
-of margin there.
+SS, TT and FF every compared arc agrees within 1.61, 1.42 and 1.30 ps (run
+roots_01), the largest being the setup arc of llr_data[0] at each corner.
 
 
 14. The compact derivative
@@ -764,10 +763,11 @@ of margin there.
 
 The compact derivative, dtmb_fec_compact, is release 1.0's 1.1 GHz block in
 a die of 42,962 um2 (specification, section 17), for chips that need the
-block smaller. It was synthesized afresh on the updated kit and signed off in
-run compact_02, and its hand-off views are built in build/compact/handoff
-(run handoff_03). Its present layout, with the ready-in-reset change, is
-that of run ready_01 (section 17). It is a new footprint and not a drop-in:
+block smaller. It is synthesized on the updated kit from the RTL with the
+ready-in-reset change (section 17), laid out with each clock's root buffer
+beside its pin and the pass-through held to the hop figures of section
+14.4, and signed off in run roots_01. Its hand-off views are built in
+build/compact/handoff. It is a new footprint and not a drop-in:
 the chip's floorplan and bump map are made for it. It keeps the cell name
 dtmb_fec, the macros, the clocks and their budgets, the resets, the scan
 chains, the pin edges and the pin order of the ECO database, so sections 2.1,
@@ -781,14 +781,14 @@ Table 18 gives the derivative's outline beside the ECO database's.
 .. table:: Table 18. Outline of the derivative
 
    ==================  ======================  ======================
-   Figure              ECO, eco_02             Compact, compact_02
+   Figure              ECO, eco_02             Compact, roots_01
    ==================  ======================  ======================
    Die (outline)       240.192 x 222.480 um    193.104 x 222.480 um
    Die area            53,438 um2              42,962 um2
    Core                235.872 x 218.160 um    188.784 x 218.160 um
    Utilization         48.0 % at the start,    60.2 % at the start,
-                       52.8 % routed           64.0 % routed
-   Standard cells      85,283, no SLVT         78,390, 3.8 % SLVT
+                       52.8 % routed           64.4 % routed
+   Standard cells      85,283, no SLVT         80,252, 3.8 % SLVT
    ==================  ======================  ======================
 
 The pins come from the same pin order file as the ECO database's, and the
@@ -843,24 +843,26 @@ workload run, beside the ECO database's.
 
 .. table:: Table 21. Power at the workload, TT (mW)
 
-   ==========================  ======  ==========
-   Group                       eco_02  compact_02
-   ==========================  ======  ==========
-   sequential                  27.2    27.3
-   combinational               9.0     8.8
-   clock network               10.5    10.4
+   ==========================  ======  ========
+   Group                       eco_02  roots_01
+   ==========================  ======  ========
+   sequential                  27.2    27.6
+   combinational               9.0     9.2
+   clock network               10.5    10.7
    SRAM macros (estimate)      67.8    67.7
-   total                       114.6   114.2
+   total                       114.6   115.1
    leakage, within the total   1.3     1.3
-   ==========================  ======  ==========
+   ==========================  ======  ========
 
-Eight instances of the derivative draw about 914 mW at this workload, 163 mA
-for each instance and each rail at 0.70 V. The block drops 1.22 % (8.51 mV)
-on VDD, worst at the clock buffer clkbuf_6_0__f_clk_core at (7.29,
-133.65) um, and 1.34 % (9.38 mV) on VSS, worst at a register of the HD
-buffer at (189.89, 36.18) um. The chip's grid may therefore drop 1.78 %
-(12.49 mV) on VDD and 1.66 % (11.62 mV) on VSS between its supply and the
-bumps at the block, 0.30 % and 0.11 % more than the ECO database leaves.
+Eight instances of the derivative draw about 921 mW at this workload, 164 mA
+for each instance and each rail at 0.70 V. The block drops 1.02 % (7.15 mV)
+on VDD, worst at the macro PM1 at (26.56, 88.51) um, and 1.37 % (9.57 mV)
+on VSS, worst at a first pass-through stage register at (26.41, 10.26) um.
+The chip's grid may therefore drop 1.98 % (13.85 mV) on VDD and 1.63 %
+(11.43 mV) on VSS between its supply and the bumps at the block, 0.50 % and
+0.08 % more than the ECO database leaves. The VSS share is 0.03 % smaller
+than the 1.66 % that the derivative's earlier layout left, which is a miss
+of this layout (README, section 2).
 The block draws its current through 25 VDD and 20 VSS bumps instead of 30
 and 25, so each bump carries about a fifth more current on VDD and a
 quarter more on VSS, and the chip checks its bump current rules for that.
@@ -874,34 +876,39 @@ ECO database's.
 .. table:: Table 22. Clocks and pass-through of the derivative
 
    ===================================  ======================  ======================
-   Figure                               ECO, eco_02             Compact, compact_02
+   Figure                               ECO, eco_02             Compact, roots_01
    ===================================  ======================  ======================
-   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   305.9 / 227.3 / 183.1
+   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   314.9 / 236.1 / 191.7
                                         ps                      ps
-   clk_core port skew, SS               11.7 ps (limit 45.5)    10.6 ps (limit 45.5)
-   clk_fab latency, SS                  195.9 ps                183.9 ps
-   clk_reg latency, SS                  60.5 ps                 71.7 ps
-   pass-through input, setup margin SS  359.4 ps                359.7 ps
-   pass-through output, setup margin    322.8 ps                340.3 ps
+   clk_core port skew, SS               11.7 ps (limit 45.5)    16.9 ps (limit 45.5)
+   clk_fab latency, SS                  195.9 ps                215.9 ps
+   clk_reg latency, SS                  60.5 ps                 63.3 ps
+   pass-through input, setup margin SS  359.4 ps                352.8 ps
+   pass-through output, setup margin    322.8 ps                356.5 ps
    SS
-   pass-through input, hold margin FF   18.6 ps                 22.9 ps
-   pass-through output, hold margin FF  57.2 ps                 54.2 ps
-   hop budget left to the top           757.2 ps                775.0 ps
-   clk_fab lateness allowed on the hop  75.8 ps                 77.1 ps
+   pass-through input, hold margin FF   18.6 ps                 20.2 ps
+   pass-through output, hold margin FF  57.2 ps                 69.5 ps
+   hop budget left to the top           757.2 ps                784.4 ps
+   clk_fab lateness allowed on the hop  75.8 ps                 89.7 ps
    ===================================  ======================  ======================
 
 The hop figures follow section 5.3: of the 1,225 ps, the output uses
-234.7 ps and the input 215.3 ps. A chain is built of one footprint only,
-since the hop figures are measured for equal instances.
+218.5 ps and the input 222.2 ps. The derivative's layout flow gives each
+edge 225 ps inside the block, pass_out 60 ps of hold beyond the interface's
+and a slew of at most 100 ps at SS, so that a hop leaves the top at least
+775 ps, and
+check_passthrough holds each layout to the two hop figures of Table 22. A
+chain is built of one footprint only, since the hop figures are measured for
+equal instances.
 
 14.5 Liberty views
 ------------------
 
 The derivative's views have the names of section 11 and are used in the same
 way, with the abstract LEF carrying the derivative's outline. At SS, TT and
-FF every compared arc agrees with the routed database within 2.39, 2.34 and
-2.27 ps, the largest being the register port's read data, later in the view
-than in the layout (run handoff_03).
+FF every compared arc agrees with the routed database within 1.06, 0.96 and
+0.97 ps (run roots_01). Each clock's root buffer stands 3.0 to 7.8 um from
+its pin, so the view's pin capacitance models the wire ahead of it.
 
 
 15. The iteration-monitor ECO
@@ -911,22 +918,21 @@ The iteration-monitor ECO, dtmb_fec_eco2, adds ITER_MONITOR[c] at 0x40 +
 4c, the iterations of each channel's last decoded codeword and the largest
 count since the register was cleared (interface document, sections 4.1
 and 4.2; specification, section 18). It is a functional ECO on the ECO
-database of sections 1 to 12, signed off in run eco2_02, and its hand-off
-views are built in build/eco2/handoff (run handoff_04). Its present layout
-also carries the ready-in-reset change and is that of run ready_01 (section
-17). It keeps the cell
-name dtmb_fec, the outline, the macros, the pins and their shapes, the pin
-order, the M9 supply pins, the clocks and their budgets and the resets, so
-sections 1 to 8 hold for it with the figures below.
+database of sections 1 to 12 and also carries the ready-in-reset change
+(section 17). Its layout is signed off in run ready_01, and its hand-off
+views are built in build/eco2/handoff. It keeps the cell name dtmb_fec, the
+outline, the macros, the pins and their shapes, the pin order, the M9
+supply pins, the clocks and their budgets and the resets, so sections 1 to
+8 hold for it with the figures below.
 
 15.1 What changes for the chip
 ------------------------------
 
 The change is not metal-only. The released database carries no spare
-cells, so the ECO placed 593 cells (554 of logic, 36 flip-flops and three
-port buffers) in the sites of removed fillers and removed 362 cells of the
-old read multiplexer.
-Base layers change in the register file's region, and the new GDS replaces
+cells, so the ECO placed 800 cells in the sites of removed fillers, the
+cones of the 36 new flip-flops and of the read path and a copy of the ready
+register's cone, and removed 392 cells of the old read multiplexer and of
+the old ready cone. Base layers change in the register file's region, and the new GDS replaces
 the block's whole GDS in the chip's database. The abstract LEF and the pin
 order file are byte for byte those of the ECO database, so the chip's
 floorplan, routing to the block and bump map stay as they are. The Liberty
@@ -950,14 +956,14 @@ Table 23 gives the figures that the chip reads, beside the ECO database's.
 .. table:: Table 23. The iteration-monitor ECO against the ECO database
 
    ===================================  ======================  ======================
-   Figure                               ECO, eco_02             Iteration ECO, eco2_02
+   Figure                               ECO, eco_02             Iteration ECO, ready_01
    ===================================  ======================  ======================
-   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   307.0 / 231.5 / 188.6
+   clk_core latency, SS / TT / FF       306.9 / 231.5 / 188.6   307.2 / 231.7 / 188.7
                                         ps                      ps
-   clk_core port skew, SS               11.7 ps (limit 45.5)    11.7 ps (limit 45.5)
+   clk_core port skew, SS               11.7 ps (limit 45.5)    11.6 ps (limit 45.5)
    clk_fab latency, SS                  195.9 ps                195.9 ps
    clk_reg latency, SS                  60.5 ps                 60.4 ps
-   Standard cells, routed               85,283, no SLVT         85,514, no SLVT
+   Standard cells, routed               85,283, no SLVT         85,691, no SLVT
    Power at the workload, TT            114.6 mW                114.5 mW
    Current per rail at 0.70 V           164 mA                  164 mA
    IR drop in the block, VDD / VSS      1.52 / 1.45 %           1.52 / 1.45 %
@@ -971,9 +977,9 @@ Table 23 gives the figures that the chip reads, beside the ECO database's.
 
 The pass-through stages and their wires were not touched, so the hop budget
 of section 5.3 (757.2 ps) and the clk_fab lateness allowed on the hop
-(75.8 ps) hold unchanged. The Liberty views agree with the layout within
-1.75, 1.74 and 1.62 ps at SS, TT and FF (run handoff_04), as release 1.0's
-do.
+(75.8 ps) hold unchanged. Hold at FF is +15.6 ps, on a scan input of the
+register file. The Liberty views agree with the layout within 1.75, 1.74
+and 1.62 ps at SS, TT and FF (run ready_01).
 
 
 16. Spare cells
@@ -981,26 +987,30 @@ do.
 
 The spare-cell database, dtmb_fec_spares, is release 1.3's database with 90
 groups of spare cells placed in free sites (specification, section 19). It
-is the database that goes to tape-out, release 1.4's level, signed off in
-run spares_02 and again in release 1.4's release run release_05, and its
-hand-off views are built in build/spares/handoff (``make LEVEL=spares
-handoff``). Its present layout is built on the iteration-monitor ECO with
-the ready-in-reset change and is that of run ready_01 (section 17). It keeps the cell name, the outline, the macros, the pins and
-their shapes, the pin order, the M9 supply pins, the clocks, the resets and
-the function of release 1.3, so sections 1 to 8 and 15 hold for it.
+is the database that goes to tape-out. It is built on the
+iteration-monitor ECO of section 15, with the ready-in-reset change, and is
+signed off in run ready_01. Its hand-off views are built in
+build/spares/handoff (``make LEVEL=spares handoff``). It keeps the cell
+name, the outline, the macros, the pins and their shapes, the pin order,
+the M9 supply pins, the clocks, the resets and the function of the
+iteration-monitor ECO, so sections 1 to 8 and 15 hold for it with the
+figures below.
 
 16.1 What changes for the chip
 ------------------------------
 
-The new GDS and netlist replace release 1.3's. No start cell moved and no
-existing wire changed: the spares stand in sites that were filler, and only
-their 180 tie nets are new wire. The abstract LEF and the pin order file are
-byte for byte those of release 1.3, and the Liberty views agree with the
-layout within 1.75, 1.74 and 1.62 ps at SS, TT and FF, as release 1.3's do.
-Timing moves by at most 0.3 ps in any path class, hold at FF stays at
-+16.0 ps, and power (114.5 mW at the workload) and IR drop (1.52 and 1.45 %)
-are release 1.3's. The spares leak 0.96 uW at TT. The scan chains keep
-their lengths, so the test program does not change.
+The GDS and netlist replace the iteration-monitor ECO's. No start cell
+moved and no existing wire changed: the spares stand in sites that were
+filler, and only their 180 tie nets are new wire. The abstract LEF and the
+pin order file are byte for byte those of the iteration-monitor ECO, and
+the Liberty views agree with the layout within 1.76, 1.75 and 1.62 ps at
+SS, TT and FF (run ready_01). Every path class stays within 0.3 ps of the
+iteration-monitor ECO's setup and 2.1 ps of its hold, and hold at FF is
++15.6 ps. Power (114.5 mW at the workload) and IR drop (1.52 and 1.45 %)
+are the iteration-monitor ECO's. The pass-through leaves the top 757.2 ps
+for a hop and allows clk_fab 75.7 ps of lateness on it (hold margins of
+18.6 and 57.1 ps at FF). The spares leak 0.96 uW at TT. The scan chains
+keep their lengths, so the test program does not change.
 
 16.2 Inventory
 --------------
@@ -1065,9 +1075,9 @@ chain and the tester's load by one (specification, section 19.5).
 ===================
 
 The grade, the derivative, the iteration-monitor ECO and the spare
-database are delivered with two changes, and release 1.0's ECO database is
-no longer delivered, since the spare database carries all of its changes.
-Table 25 lists what changes for the chip.
+database are delivered with the changes of Table 25, and release 1.0's ECO
+database is no longer delivered, since the spare database carries all of
+its changes. Sections 13 to 16 give each level's figures.
 
 .. table:: Table 25. Changes of the present layouts
 
@@ -1081,32 +1091,25 @@ Table 25 lists what changes for the chip.
                        shift SDC carries its input delay, and every Liberty
                        view has its setup and hold arcs against each clock
    grade, derivative   new netlists and GDS from the patched RTL, with the
-                       same ports, pins, pin order and outline ([frozen] table)
+                       same ports, pins, pin order and outline ([frozen]
+                       table), each clock's root buffer beside its pin,
+                       clock buffers at row ends over an M5 strap pair, and
+                       the pass-through held to the hop figures of sections
+                       13.3 and 14.4
    ECO levels          the ready register's cone copied in the ECO stage; the
                        spare groups are those of section 16
    ==================  ==========================================================
 
-Table 26 gives the sign-off figures of the four levels from run ready_01.
+Table 26 gives the worst slack of paths from scan_en in the shift mode,
+which the chip's test timing reads against the views' scan_en arcs.
 
-.. table:: Table 26. Figures of the present layouts (ps unless given)
+.. table:: Table 26. Paths from scan_en in the shift mode (ps)
 
-   ===========================  ============  ============  ============  ============
-   Figure                       Grade         Compact       Iteration     Spares
-                                                            ECO
-   ===========================  ============  ============  ============  ============
-   setup, func, SS              +9.4          +70.5         +39.5         +39.4
-   hold, func, FF               +16.7         +18.4         +15.6         +15.6
-   scan_en setup SS / hold FF   +4,406 / +48  +4,968 / +42  +3,870 / +58  +3,869 / +56
-   pass-through setup SS,       354 / 352     367 / 243     359 / 323     359 / 323
-   in / out
-   IR drop VDD / VSS (%)        1.33 / 1.52   1.21 / 1.42   1.52 / 1.45   1.52 / 1.45
-   power at the workload, TT    129.6 mW      114.7 mW      114.5 mW      114.5 mW
-   ===========================  ============  ============  ============  ============
-
-The views of the grade, the iteration-monitor ECO and the spare database
-agree with the layout within 2.4 ps on every arc that handoff_arcs compares.
-Those of the derivative are 5.8 to 8.2 ps off on every clk_core arc at
-each corner, while its clk_fab and clk_reg arcs agree within 2.2 ps,
-because its clk_core root buffer stands 71.6 um from the pin. Until that
-is mended, the derivative's LLR and stream ports should be timed at the
-chip with 8.2 ps of added margin.
+   =================  ========  ========  ========  ========  ========
+   Level              Run       Setup SS  Hold SS   Setup FF  Hold FF
+   =================  ========  ========  ========  ========  ========
+   dtmb_fec_1g25      roots_01  +4,825.7  +69.0     +5,399.4  +28.0
+   dtmb_fec_compact   roots_01  +4,666.2  +97.6     +5,340.0  +27.3
+   dtmb_fec_eco2      ready_01  +3,869.7  +137.0    +4,983.9  +57.9
+   dtmb_fec_spares    ready_01  +3,869.1  +137.1    +4,981.7  +56.0
+   =================  ========  ========  ========  ========  ========

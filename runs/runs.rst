@@ -62,6 +62,8 @@ marks a figure that the run did not reach.
    ready C   d2d05b7   43     85,402   sign-off (PASS)     70.5      0.0       18.4 (FF)  74 cells  0    26,430
    ready I   d2d05b7   43     92,982   sign-off (PASS)     39.5      0.0       15.6 (FF)  0         0    27,210
    ready S   d2d05b7   43     94,422   sign-off (PASS)     39.4      0.0       15.6 (FF)  0         0    27,412
+   roots G   bbb7224   43     86,986   sign-off (PASS)     29.6      0.0       12.3 (FF)  114       0    26,548
+   roots C   bbb7224   43     86,087   sign-off (PASS)     93.7      0.0       15.1 (FF)  15        0    26,525
    ========  ========  =====  =======  ==================  ========  ========  =========  ========  ===  ==========
 
 Cells are the placed components (cells, taps and buffers, before fill).
@@ -111,7 +113,11 @@ scan_en timed in the shift mode (run ready_01), each signed off with its
 figures recorded; I and C had passed every check with the release bars but
 the record before. The overflow of G (127) and C (74) is the gcells over
 capacity by one track in the congestion report, as for the other routed
-runs.
+runs. roots G and C are the grade and the derivative laid out again with
+the clock roots beside their pins, clock buffers at row ends over an M5
+strap pair and the pass-through held to its hop figures (run roots_01),
+each signed off with its figures recorded; their overflow is counted in the
+same way.
 regions_01 (region measures of the released layouts), rebuild_01 to
 rebuild_04 (released levels rebuilt byte for byte after
 shared changes), handoff_02 to handoff_04 (the grade's, the derivative's

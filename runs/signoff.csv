@@ -14,33 +14,33 @@ dtmb_fec,synth_cells,61037
 dtmb_fec,timed_endpoints,93923
 dtmb_fec,wire_length_um,866983
 dtmb_fec_1g25,bench_cycles_per_codeword,33941
-dtmb_fec_1g25,cell_area_um2,11560
+dtmb_fec_1g25,cell_area_um2,11684.6
 dtmb_fec_1g25,core_area_um2,51457.8
 dtmb_fec_1g25,die_area_um2,53437.9
 dtmb_fec_1g25,excepted_endpoints,2424
 dtmb_fec_1g25,exceptions,9
-dtmb_fec_1g25,hold_slack_ns,0.016708
+dtmb_fec_1g25,hold_slack_ns,0.012252
 dtmb_fec_1g25,max_delays_ns,0.8
 dtmb_fec_1g25,period_ns,0.8
-dtmb_fec_1g25,power_mw,129.638
-dtmb_fec_1g25,setup_slack_ns,0.009436
+dtmb_fec_1g25,power_mw,130.443
+dtmb_fec_1g25,setup_slack_ns,0.029605
 dtmb_fec_1g25,synth_cells,60890
 dtmb_fec_1g25,timed_endpoints,93922
-dtmb_fec_1g25,wire_length_um,862713
+dtmb_fec_1g25,wire_length_um,865887
 dtmb_fec_compact,bench_cycles_per_codeword,33942
-dtmb_fec_compact,cell_area_um2,11608.7
+dtmb_fec_compact,cell_area_um2,11704
 dtmb_fec_compact,core_area_um2,41185.1
 dtmb_fec_compact,die_area_um2,42961.8
-dtmb_fec_compact,excepted_endpoints,2426
+dtmb_fec_compact,excepted_endpoints,2424
 dtmb_fec_compact,exceptions,9
-dtmb_fec_compact,hold_slack_ns,0.01843
+dtmb_fec_compact,hold_slack_ns,0.015082
 dtmb_fec_compact,max_delays_ns,0.909
 dtmb_fec_compact,period_ns,0.909
-dtmb_fec_compact,power_mw,114.723
-dtmb_fec_compact,setup_slack_ns,0.070474
+dtmb_fec_compact,power_mw,115.072
+dtmb_fec_compact,setup_slack_ns,0.093702
 dtmb_fec_compact,synth_cells,61049
-dtmb_fec_compact,timed_endpoints,93923
-dtmb_fec_compact,wire_length_um,896333
+dtmb_fec_compact,timed_endpoints,93922
+dtmb_fec_compact,wire_length_um,891105
 dtmb_fec_eco,bench_cycles_per_codeword,33942
 dtmb_fec_eco,cell_area_um2,12308.8
 dtmb_fec_eco,core_area_um2,51457.8
