@@ -183,7 +183,10 @@ is listed as a miss.
 
 - No release run was made, so the levels are not signed off with the
   release bars.
-- CI was run once on the final commit (README, section 4).
+- CI (.ci/run) ran on a clean clone of commit 34af1bf with an empty build
+  folder and an empty HOME, alone on the machine at 8 threads: 26 passed,
+  0 failed in 8 minutes 22 seconds. It does not lay out the grade or the
+  derivative.
 - The flows' own pass-through budget is missed by 1.6 and 13.2 ps at the
   flow's extraction. Only the sign-off extraction is judged, by
   check_passthrough.
